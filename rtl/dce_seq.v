@@ -115,6 +115,7 @@ module dce_seq #(
     reg [2:0]  wgt_group;
     reg [3:0]  wgt_lead;
     reg [1:0]  out_beat;
+    reg        pixel_sent;
     reg [7:0]  out_column;
     reg [11:0] out_row;
     reg [2:0]  m0_channel;
@@ -516,18 +517,26 @@ module dce_seq #(
     end
 
     // partial-sum beats of the frame
+    // The column and row counters follow the last beat of a pixel one cycle later, so
+    // that psum_ready reaches only the beat counter. The next last beat comes at least
+    // four cycles later, when out_last_pixel has long settled.
     always @(posedge clk) begin
         if (!rst_n) begin
             out_beat <= 2'd0;
+            pixel_sent <= 1'b0;
             out_column <= 8'd0;
             out_row <= 12'd0;
         end else if (take) begin
             out_beat <= 2'd0;
+            pixel_sent <= 1'b0;
             out_column <= 8'd0;
             out_row <= 12'd0;
-        end else if (psum_fire) begin
-            out_beat <= out_beat + 2'd1;
-            if (out_beat == 2'd3) begin
+        end else begin
+            if (psum_fire) begin
+                out_beat <= out_beat + 2'd1;
+            end
+            pixel_sent <= psum_fire & (out_beat == 2'd3);
+            if (pixel_sent) begin
                 if (out_column == width_m1) begin
                     out_column <= 8'd0;
                     out_row <= out_row + 12'd1;

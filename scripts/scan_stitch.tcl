@@ -31,14 +31,37 @@ proc located {insts} {
     }
 }
 
-# Order a column of flops up its west half and down its east half, so that the
-# chain starts and ends near the south edge, where the scan pins are.
-proc serpentine {column} {
-    set column [lsort -integer -index 1 $column]
-    set half [expr {[llength $column] / 2}]
-    set up [lsort -integer -index 2 [lrange $column 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $column $half end]]
-    lmap entry [concat $up $down] { lindex $entry 0 }
+# Order a column of flops branch by branch. Neighbours in a chain then share a clock
+# gate, and the shift path between them needs no hold buffer against the skew of two
+# gated branches. Branches follow each other from south to north, each walked north
+# and south in turn.
+proc by_branch {column} {
+    set branches [dict create]
+    foreach entry $column {
+        set clock [[[lindex $entry 0] findITerm CLK] getNet]
+        dict lappend branches [$clock getName] $entry
+    }
+    set order {}
+    dict for {name members} $branches {
+        set sum 0
+        foreach entry $members {
+            incr sum [lindex $entry 2]
+        }
+        lappend order [list $name [expr {$sum / [llength $members]}]]
+    }
+    set chain {}
+    set north 1
+    foreach branch [lsort -integer -index 1 $order] {
+        set members [dict get $branches [lindex $branch 0]]
+        if {$north} {
+            set members [lsort -integer -index 2 $members]
+        } else {
+            set members [lsort -integer -decreasing -index 2 $members]
+        }
+        lappend chain {*}[lmap entry $members { lindex $entry 0 }]
+        set north [expr {!$north}]
+    }
+    return $chain
 }
 
 # chains 0 to 14 take equal columns of core_clk flops from west to east, chain 15 the apb_clk flops
@@ -46,9 +69,9 @@ set chains {}
 set core_located [lsort -integer -index 1 [located $core_flops]]
 set length [expr {int(ceil([llength $core_located] / 15.0))}]
 for {set chain 0} {$chain < 15} {incr chain} {
-    lappend chains [serpentine [lrange $core_located [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
+    lappend chains [by_branch [lrange $core_located [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
 }
-lappend chains [serpentine [located $apb_flops]]
+lappend chains [by_branch [located $apb_flops]]
 
 # net behind any input buffer that the flow added to a port
 proc buffered_input {port} {
