@@ -78,13 +78,16 @@ ci:
 .PHONY: check-floorplan idle-power ci
 
 # the whole level from a clean checkout: flow to GDS, the sign-off command, and the
-# checks of our own on the final database
+# checks of our own on the final database. Every step runs, and the target fails
+# if any of them failed.
 signoff: final
-	signoff run signoff/dce.toml -j $(SIGNOFF_JOBS) --out build/signoff/dce
-	scripts/checks/four_state.sh $(RESULTS)/6_final.v
-	scripts/checks/scan_shift.sh $(RESULTS)/6_final.odb
-	DATABASE=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/checks/vt_share.tcl
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/6_final.odb
-	THREADS=8 scripts/power/idle_power.sh $(RESULTS)/6_final.odb build/power/final
+	status=0; \
+	signoff run signoff/dce.toml -j $(SIGNOFF_JOBS) --out build/signoff/dce || status=1; \
+	scripts/checks/four_state.sh $(RESULTS)/6_final.v || status=1; \
+	scripts/checks/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
+	DATABASE=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/checks/vt_share.tcl || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/6_final.odb || status=1; \
+	THREADS=8 scripts/power/idle_power.sh $(RESULTS)/6_final.odb build/power/final || status=1; \
+	exit $$status
 
 .PHONY: signoff
