@@ -1,5 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 RESULTS = $(CURDIR)/build/flow/results/asap7/dce/base
+# the final database is the timing ECO of the routed one
+FINAL = $(CURDIR)/build/flow/results/asap7/dce/eco
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command line.
 # DFFHQx4 has no scan twin. SDFH stays free, so that repair can size the scan flops.
@@ -50,7 +52,7 @@ place-image:
 	openroad -python -exit scripts/layout_image.py $(RESULTS)/3_place.odb build/flow/dce_place.png
 
 route-image:
-	openroad -python -exit scripts/layout_image.py $(RESULTS)/5_route.odb build/flow/dce_route.png
+	openroad -python -exit scripts/layout_image.py $(FINAL)/6_final.odb build/flow/dce_route.png
 
 clean:
 	rm -rf build/flow
@@ -80,14 +82,42 @@ ci:
 # the whole level from a clean checkout: flow to GDS, the sign-off command, and the
 # checks of our own on the final database. Every step runs, and the target fails
 # if any of them failed.
-signoff: final
+signoff: eco
 	status=0; \
 	signoff run signoff/dce.toml -j $(SIGNOFF_JOBS) --out build/signoff/dce || status=1; \
-	scripts/checks/four_state.sh $(RESULTS)/6_final.v || status=1; \
-	scripts/checks/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
-	DATABASE=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/checks/vt_share.tcl || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/6_final.odb || status=1; \
-	THREADS=8 scripts/power/idle_power.sh $(RESULTS)/6_final.odb build/power/final || status=1; \
+	scripts/checks/four_state.sh $(FINAL)/6_final.v || status=1; \
+	scripts/checks/scan_shift.sh $(FINAL)/6_final.odb || status=1; \
+	DATABASE=$(FINAL)/6_final.odb openroad -exit -no_init scripts/checks/vt_share.tcl || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL)/6_final.odb || status=1; \
+	THREADS=8 scripts/power/idle_power.sh $(FINAL)/6_final.odb build/power/final || status=1; \
 	exit $$status
 
 .PHONY: signoff
+
+# hand-off views of the final database: the timing model at each corner in a session
+# of its own, the layout abstract, standalone constraints by mode, and the GDS,
+# netlist and parasitics as the flow wrote them
+VIEWS = VIEWS_DB=$(FINAL)/6_final.odb VIEWS_SPEF=$(FINAL)/6_final.spef VIEWS_DIR=$(CURDIR)/build/views
+
+views:
+	test -f $(FINAL)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/constraints.tcl RUN_LOG_NAME_STEM=views_func CORNERS=slow VIEWS_MODE=func $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/constraints.tcl RUN_LOG_NAME_STEM=views_shift CORNERS=slow VIEWS_MODE=shift $(VIEWS)
+	cp $(FINAL)/6_final.gds build/views/dce.gds
+	cp $(FINAL)/6_final.v build/views/dce.v
+	cp $(FINAL)/6_final.spef build/views/dce.spef
+	ls -l build/views
+
+.PHONY: views
+
+# timing ECO on the routed database, as a flow variant of its own: repair on the
+# extracted parasitics, incremental routing, then the flow's final report and GDS
+eco: final
+	mkdir -p $(FINAL)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(RESULTS)
+	cp $(RESULTS)/6_final.sdc $(FINAL)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+.PHONY: eco

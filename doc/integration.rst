@@ -10,21 +10,30 @@ Views
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``dce.gds``
      - the routed layout with the eight line-buffer macros as instances of fakeram_256x64
    * - LEF
+     - ``dce.lef``
      - abstract with pins and obstructions, signals on M1 to M7 only
    * - Liberty
-     - timing models at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 25 C), each written in a session of its own so that the fast view never carries slow clock-to-output figures
+     - ``dce_slow.lib``, ``dce_fast.lib``
+     - timing models at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 25 C)
    * - netlist
+     - ``dce.v``
      - the final Verilog netlist with scan flip-flops and stitched chains
    * - SPEF
-     - extracted parasitics for each corner
+     - ``dce.spef``
+     - parasitics extracted from the final database with the kit's single set of extraction rules
    * - SDC
-     - the functional and scan-shift constraints of the block
+     - ``dce_func.sdc``, ``dce_shift.sdc``
+     - the functional and scan-shift constraints of the block, standalone
 
-The views are built by the project's Makefile from the final database. Figures that rest on the line-buffer macros are estimates, because fakeram_256x64 has an abstract layout and a typical-only timing view.
+``make views`` writes them to ``build/views/`` from the final database. Each timing model is written in an OpenROAD session that has only its own corner loaded, because with both corners loaded the fast model takes the slow clock-to-output delays and hides hold misses at the top level. The models are written without the port driving cells of the block constraints, since ``write_timing_model`` would otherwise add the clock port driver to every arc. The port budgets of the block constraints count from the register nearest the mean clock arrival, which the standalone SDC names explicitly.
+
+Figures that rest on the line-buffer macros are estimates, because fakeram_256x64 has an abstract layout and a typical-only timing view.
 
 Physical boundary
 -----------------

@@ -192,7 +192,7 @@ The streams carry no frame markers. The four stream partners in the cluster shar
 Scan
 ----
 
-The block has full scan on 16 chains, 15 of ``core_clk`` flip-flops and one of ``apb_clk`` flip-flops. No chain changes clock, and no lockup latch is needed. At about 6,800 core flip-flops a core chain holds about 450 flip-flops, and the APB chain about 70. Scan flip-flops are SDFHx1 to SDFHx4, whose QN output inverts the chain. The reset synchronizers and the first stages of the other synchronizers are left out of the chains. The RTL has the scan ports with ``scan_out`` tied low. The flow swaps flip-flops and stitches chains by location after global placement, and the project's shift simulation flushes every chain.
+The block has full scan on 16 chains, 15 of ``core_clk`` flip-flops and one of ``apb_clk`` flip-flops. No chain changes clock, and no lockup latch is needed. At about 6,800 core flip-flops a core chain holds about 450 flip-flops, and the APB chain about 70. Scan flip-flops are SDFHx1 to SDFHx4, whose QN output inverts the chain. The reset synchronizers and the first stages of the other synchronizers are left out of the chains. The RTL has the scan ports with ``scan_out`` tied low. The flow swaps flip-flops and stitches chains by location after global placement. Each core chain takes one fifteenth of the core flip-flops in a vertical strip, and within the strip it visits one clock-gate branch after another, so that neighbours in a chain share a gate and the shift path between them needs no hold buffer against the skew between gated branches. The project's shift simulation flushes every chain.
 
 Floorplan
 ---------

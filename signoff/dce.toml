@@ -1,14 +1,15 @@
 include = "signoff/dce.limits.toml"
 design = "design.json"
 
-# -D database=... judges another database, such as the placed one, for a look ahead
+# The final database is the timing ECO of the routed one. -D final=... judges another
+# flow variant, such as the routed database before the ECO (base).
 [vars]
-database = "build/flow/results/asap7/dce/base/6_final.odb"
+final = "build/flow/results/asap7/dce/eco"
 
 [files]
 synth = "build/flow/results/asap7/dce/base/1_2_yosys.v"
-odb = "$database"
-gds = "build/flow/results/asap7/dce/base/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,95 @@
+# timing ECO on the routed database
+# Repair works on the extracted parasitics of the final database. Only cells that repair
+# adds or resizes move, and only their nets are routed again.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(DCE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
+
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+# cells and their places before repair
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    dict set nets_before [$net getName] 1
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing_helper -setup_margin 5
+
+# only new and changed cells may move in legalization
+set unchanged {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
+    }
+}
+detailed_placement
+foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets of cells that were added, resized or moved lose their wires
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+        continue
+    }
+    incr changed
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $nets_before [$net getName]] && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $changed cells added or changed, [dict size $touched] nets to route"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+check_antennas
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+    error "eco: unrouted nets remain"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
