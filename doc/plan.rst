@@ -332,3 +332,8 @@ Standard-cell idle power (clock running, no valid input) must be at most 15% of 
 The clock line counts about 750 fF switched every cycle (the 2 fF clock pins of the gates, the ungated flip-flops and the tree wire) plus the internal energy of those cells. The sustained figure assumes about 3,700 flip-flops clocked in a typical cycle, since the window is clocked only once per pixel, and the switching of the MAC columns and interpolators. With LVT flip-flops and 16% to 32% of the cells in SLVT, leakage alone would be 0.9 to 1.3 mW at the slow corner and most of the idle power, and the ratio would be 18% to 23%.
 
 The threshold-voltage plan follows from these figures. RVT is the first flavour for flip-flops, clock buffers, clock gates and every unit off the critical cones (window, skids, queues, rotation, sequencer and APB). LVT serves the lerp, multiplier and column-sum cones. SLVT is used only where timing repair proves it necessary. The specification allows at most 32% SLVT, but by this estimate each percent of cells moved from LVT to SLVT adds about 0.3 points to the slow-corner ratio. The idle limit is then reached near 19% SLVT, and repair must stay well below that. Flavours are recovered by slack after routing, and timing is repaired at the slow and fast corners. In the present flow synthesis chooses between RVT and LVT by timing in every unit (61% RVT and 39% LVT in run place-02) and only repair may use SLVT (0.16% of cells there).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0dc7bbf``. Its last change advances the output column and row counters one cycle after the last beat of a pixel, from a register, because in run route-01 ``psum_ready`` reached the output-row counter through its enable logic and missed setup by 13.8 ps at the slow corner. The outline (a core of 192.0 x 149.0 um, 52% placed utilization) is fixed with it. From this commit on, a change to the RTL needs a reason from a report, a review finding or a failing test, and the run that follows it is recorded.
