@@ -84,7 +84,7 @@ ci:
 # if any of them failed.
 signoff: eco
 	status=0; \
-	signoff run signoff/dce.toml -j $(SIGNOFF_JOBS) --out build/signoff/dce || status=1; \
+	signoff run signoff/dce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dce || status=1; \
 	scripts/checks/four_state.sh $(FINAL)/6_final.v || status=1; \
 	scripts/checks/scan_shift.sh $(FINAL)/6_final.odb || status=1; \
 	DATABASE=$(FINAL)/6_final.odb openroad -exit -no_init scripts/checks/vt_share.tcl || status=1; \

@@ -55,7 +55,10 @@ export POST_CTS_TCL = $(DCE_ROOT)/flow/cts_repair.tcl
 export DCE_FLOW_SDC = $(SDC_FILE)
 
 # repair
+# Sign-off's extraction gave up to 354 ps of slew where the flow's estimate had passed
+# the 320 ps limit (route-02, a select net of 92 loads), so repair aims 20% lower.
 export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(DCE_ROOT)/flow/grt_report.tcl

@@ -3,8 +3,8 @@ set_wire_rc -clock -layer M5
 
 # tree cells, RVT for leakage at idle
 # Repair after the tree stops with ODB-0445 on non-default rules, so the tree has none.
-# Leaves of the default 50 um reached 61 ps of clock-pin slew at the typical corner
-# (limit 60) on upsized flops, so a leaf spans at most 30 um.
+# Leaves span at most 30 um against the default 50, to keep the resistive leaf wires
+# at the registers short.
 set_cts_config \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -root_buf BUFx12f_ASAP7_75t_R \

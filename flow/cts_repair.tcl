@@ -80,7 +80,9 @@ dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
         lappend register_times [dict get $corners slow]
     }
 }
+# the arrival at one pin, after the timing has caught up with any edit
 proc slow_arrival {pin_name} {
+    sta::worst_slack_cmd max
     set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
     dict get [::clock_arrival::at_vertex $vertex rise] core_clk slow
 }
@@ -126,6 +128,170 @@ while {$old ne $best && [llength [$old getITerms]] == 1 && [llength [$old getBTe
     odb::dbNet_destroy $old
     set old $next
 }
+
+# leaf buffers to the middle of their registers
+# On branches of a few dozen registers the tree builder leaves the leaf buffers at the
+# tips of its H-tree, in route-02 up to 35 um from the registers they drive, whose
+# clock pins then saw 67 ps of slew at the typical corner against the limit of 60.
+set leaf_distance [expr {10 * [$block getDbUnitsPerMicron]}]
+set moved_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set leaf_buffer [$driver getInst]
+    set leaf 1
+    set x 0
+    set y 0
+    set sinks 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            continue
+        }
+        set sink [$term getInst]
+        set sink_master [[$sink getMaster] getName]
+        if {[string match ICG* $sink_master] || [string match BUF* $sink_master] || [string match INV* $sink_master]} {
+            set output [$sink getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                set leaf 0
+                break
+            }
+            continue
+        }
+        set box [$sink getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr sinks
+    }
+    if {!$leaf || $sinks == 0} {
+        continue
+    }
+    set box [$leaf_buffer getBBox]
+    set x [expr {$x / $sinks - [$box getDX] / 2}]
+    set y [expr {$y / $sinks - [$box getDY] / 2}]
+    if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > $leaf_distance} {
+        $leaf_buffer setLocation $x $y
+        incr moved_leaves
+    }
+}
+puts "cts_repair: $moved_leaves leaf buffers moved to the middle of their registers"
+
+# gated branches balanced to the register mean
+# The tree builder balances each gate's branch on its own, so in route-02 the branch
+# means lay from 60 ps before to 53 ps after the register mean at the slow corner, and
+# a scan chain's first flip-flop on an early branch broke the port skew limit. A late
+# gate moves up its own path towards the root, and an early gate gets buffers ahead of
+# its clock pin, until its branch lies within 15 ps of the mean.
+proc branch_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set cell [$driver getInst]
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            return $cell
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+}
+
+estimate_parasitics -placement
+set branches [dict create]
+set register_times {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] getName] in $macros} {
+        continue
+    }
+    set time [dict get $corners slow]
+    lappend register_times $time
+    set branch_head [branch_gate $inst]
+    if {$branch_head ne ""} {
+        dict lappend branches [$branch_head getName] $time
+    }
+}
+set register_mean [mean $register_times]
+set balance_limit 15e-12
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set delay_count 0
+
+dict for {name times} $branches {
+    set branch_gate_inst [$block findInst $name]
+    set clock_pin [$branch_gate_inst findITerm CLK]
+    set clock_pin_name "$name/CLK"
+    set offset [expr {[mean $times] - $register_mean}]
+    if {abs($offset) <= $balance_limit} {
+        continue
+    }
+    set before $offset
+
+    if {$offset > 0} {
+        set here [slow_arrival $clock_pin_name]
+        set best [$clock_pin getNet]
+        set best_offset $offset
+        set net $best
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                set time 0.0
+            } else {
+                set time [slow_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+            }
+            set moved [expr {$offset - ($here - $time)}]
+            if {abs($moved) < abs($best_offset)} {
+                set best $net
+                set best_offset $moved
+            }
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        set old [$clock_pin getNet]
+        if {$best ne $old} {
+            $clock_pin disconnect
+            $clock_pin connect $best
+            while {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+                set buffer [[$old getFirstOutput] getInst]
+                set next [[$buffer findITerm A] getNet]
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $old
+                set old $next
+            }
+            estimate_parasitics -placement
+            set offset [expr {$offset + [slow_arrival $clock_pin_name] - $here}]
+        }
+    } else {
+        while {$offset < -$balance_limit && $delay_count < 200} {
+            set here [slow_arrival $clock_pin_name]
+            set buffer [odb::dbInst_create $block $delay_master "clock_balance_buffer_$delay_count"]
+            set delayed [odb::dbNet_create $block "clock_balance_$delay_count"]
+            $delayed setSigType CLOCK
+            set source_net [$clock_pin getNet]
+            $clock_pin disconnect
+            [$buffer findITerm A] connect $source_net
+            [$buffer findITerm Y] connect $delayed
+            $clock_pin connect $delayed
+            $buffer setLocation {*}[$branch_gate_inst getLocation]
+            $buffer setPlacementStatus PLACED
+            incr delay_count
+            estimate_parasitics -placement
+            set added [expr {[slow_arrival $clock_pin_name] - $here}]
+            set offset [expr {$offset + $added}]
+            if {$offset + $added > $balance_limit} {
+                break
+            }
+        }
+    }
+    puts [format "cts_repair: %s branch %+.1f ps from the register mean, now %+.1f" $name [expr {1e12 * $before}] [expr {1e12 * $offset}]]
+}
+puts "cts_repair: $delay_count clock balance buffers"
 
 # setup and hold at both corners, then legalize what moved
 estimate_parasitics -placement

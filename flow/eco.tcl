@@ -31,6 +31,7 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+repair_design_helper
 repair_timing_helper -setup_margin 5
 
 # only new and changed cells may move in legalization

@@ -54,6 +54,16 @@ Every run uses ``core_clk`` at 943 ps. Setup figures are at the slow corner (SS,
      - 0 (router), 0 (sign-off deck beyond stock markers)
      - 9,937 (77,752 cells)
 
+   * - route-02
+     - RTL ``0dc7bbf``, flow ``397c23f``, clean checkout
+     - GDS, timing ECO and full sign-off
+     - +7.9 (sign-off, SS)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router), 0 (sign-off deck beyond stock markers)
+     - 9,654 (74,025 cells)
+
 Records
 -------
 
@@ -66,3 +76,4 @@ Records
    place_03
    route_01
    power_02
+   route_02

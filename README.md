@@ -33,8 +33,10 @@ The project needs the installed `signoff` command (the sign-off: only its SIGNOF
 |---|---|
 | `make ci` | the test command: function group with coverage and mutants, COLUMNS lint, four-state simulation, the flow through global placement with its checks, the early sign-off of the placed database, floorplan and scan targets, scan shift |
 | `make place`, `make final` | synthesis to placement, or on through the clock tree and routing to GDS, under `build/flow/` |
+| `make eco` | the timing ECO of the routed database (flow variant `eco`, the final database) with its report and GDS |
+| `make views` | the hand-off views of the final database under `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode |
 | `make idle-power` | idle-power estimate at SS and TT on the placed netlist |
-| `make signoff` | the whole flow to GDS, the sign-off command and the project's own checks on the final database (hours; outside CI) |
+| `make signoff` | the whole flow to GDS with the ECO, the sign-off command and the project's own checks on the final database (hours; outside CI) |
 | `signoff run signoff/dce.toml --only design,bench` | the testbench on the RTL |
 
 `build/` holds every product and is never committed. The interface is specified in `doc/interface.rst`, the plan in `doc/plan.rst`, and the review of the plan in `doc/design_review.rst`.
