@@ -2,26 +2,30 @@
 
 `dce` is one deformable convolution engine of the NPU cluster, implemented as a flat ASAP7 macro. It computes a 3x3 deformable convolution on signed INT8 feature maps, 8 input channels by 16 output channels per pass, with bilinear sampling at per-tap offsets of up to two pixels. Features, offsets and weights arrive on valid/ready streams and four INT32 partial sums leave per beat. It holds eight fakeram_256x64 line-buffer macros, a 7x7x8 window in flip-flops, nine interpolators and four MAC columns, and runs at `core_clk` = 943 ps (1.06 GHz) with an APB register port on `apb_clk` (200 MHz, asynchronous).
 
-<img src="runs/route_01.png" width="360" alt="routed dce: line-buffer macros in the west corners, window and interpolators in the strip between them, MAC columns in the east half">
+<img src="runs/route_02.png" width="360" alt="routed dce: line-buffer macros in the west corners, window and interpolators in the strip between them, MAC columns in the east half">
 
-The block is **not signed off**. Its first routed database (route-01) passes every sign-off check but four: setup at the slow corner misses by 13.8 ps on two endpoints, four clock pins have 61 ps of slew at the typical corner against 60, the scan outputs lacked port buffers (added since), and no run has been recorded yet. These stand in `signoff/pending`.
+The block is **not signed off**. Its latest routed database (route-02, the timing ECO of a clean-checkout `make signoff`) meets setup and hold at every corner and passes DRC, LVS, IR drop, power, equivalence and the bench, but misses three limits: the skew of one port register against the clock mean (59 ps against 47), the clock-pin slew of eight registers at the typical corner (67 ps against 60), and the data slew of one select net (354 ps against 320). The flow changes that address them are in the run after route-02, and no run has been recorded with `--record` yet.
+
+The RTL is frozen at commit `0dc7bbf` (see the plan, RTL freeze). A later RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets
 
-| Target | Limit (specification) | Measured | Run, commit |
+| Target | Limit (specification) | Measured | Run |
 |---|---|---|---|
-| Setup, 943 ps, slow corner | slack >= 0 | -13.8 ps on 2 of 15,368 endpoints (sign-off); +2.32 ps placed with the present RTL | route-01 (`b027895`); place-03 (RTL of `166f0f7`) |
-| Hold, fast and slow corner | slack >= 0 | +0.35 ps at FF, +8.4 ps at SS | route-01 |
+| Setup, 943 ps, slow corner | slack >= 0 | +7.9 ps (sign-off) | route-02 |
+| Hold, fast and slow corner | slack >= 0 | +9.1 ps at FF, +25.4 ps at SS (sign-off) | route-02 |
 | Throughput | at most 32 cycles per pixel | 32 | bench workload run |
-| SLVT share | at most 32% of cells | 1.75% (1,363 of 77,752 cells) | route-01, `scripts/checks/vt_share.tcl` |
-| Standard-cell idle power | at most 15% of the workload's | 7.60% at SS, 5.00% at TT (routed netlist with the tree, placement parasitics, an estimate) | power-02 (route-01) |
-| Static IR drop | within 3% per rail | 1.24% (8.7 mV) | route-01 |
-| Outline | about 1.3:1 at 52% | core 192.1 x 149.0 um (1.29:1), 52.2% placed, 54.7% routed | place-02, route-01 |
-| Placed cells | about 50,000 (an estimate) | 77,752 routed, with 4,892 hold buffers | route-01 |
-| DRC, LVS | clean | clean (0 beyond the stock markers) | route-01 |
-| Clock-pin slew at TT | at most 60 ps (sign-off limit for ASAP7) | 61.2 ps on 4 pins | route-01 |
+| SLVT share | at most 32% of cells | 1.39% (1,029 of 74,025 cells) | route-02, `scripts/checks/vt_share.tcl` |
+| Standard-cell idle power | at most 15% of the workload's | 7.18% at SS, 4.59% at TT (routed netlist, placement parasitics, an estimate) | route-02, `scripts/power/idle_power.sh` |
+| Static IR drop | within 3% per rail | 1.18% (8.3 mV) | route-02 |
+| Outline | about 1.3:1 at 52% | core 192.0 x 149.0 um (1.29:1), 52.0% placed, 53.8% final | route-02 |
+| Placed cells | about 50,000 (an estimate) | 74,025 in the final database | route-02 |
+| DRC, LVS | clean | clean (0 beyond the stock markers) | route-02 |
+| Clock-pin slew at TT | at most 60 ps (sign-off limit for ASAP7) | 66.9 ps on 8 pins | route-02 |
+| Port register skew at SS | within 47 ps of the mean (sign-off limit for ASAP7) | 59.2 ps on 1 of 1,211 registers | route-02 |
+| Data slew at SS | at most 320 ps (Liberty) | 354 ps on 49 pins | route-02 |
 
-Open items with their figures stand in `signoff/pending`, and the run records are in `runs/` (`runs/runs.rst`).
+The run records, with their commits, are in `runs/` (`runs/runs.rst`). Items that a run fails stand in `signoff/pending` with their figures.
 
 ## Tools
 
