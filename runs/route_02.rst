@@ -101,4 +101,4 @@ The slow clock pins are the 36 S3 fraction registers. Their branch is small, so 
 
 The data slew miss is one select net of the read network, a placement buffer (BUFx6f) driving 92 loads. The flow's estimate kept it below 320 ps, sign-off's extraction found 354 ps. Repair now aims at a slew 20% below the limit, and the ECO runs design repair as well.
 
-Not judged here: the record check, since these figures are not the final ones.
+Not judged here: the record check, since these figures are not the final ones. The worst setup and hold paths at each corner, the global-route congestion and the DRC and LVS summaries are in ``route_02_excerpts.txt``.
