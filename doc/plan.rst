@@ -176,7 +176,7 @@ Port delays count from the mean clock arrival at the port registers, and the tre
 Clocks and resets
 -----------------
 
-``core_clk`` and ``apb_clk`` enter on the south edge and each has one tree. Clock gating is written in the RTL through ``dce_clock_gate``, whose test enable is ``scan_en``. Every data register group has its own gate: the window (advance or clear), the neighbour, lerp and sample registers (stage valid), the sample queue and skid entries (write), the operand, product and accumulator registers (stage valid), and the offset and partial-sum registers. Enables come from flip-flops. Only valid bits, counters, credits, state machines and synchronizers run ungated. Gates are placed at the head of their branches, and at idle the tree toggles only up to the gates. The SRAM clock pins hang on the register tree behind their own gate rather than on a separate tree.
+``core_clk`` and ``apb_clk`` enter on the south edge and each has one tree. Clock gating is written in the RTL through ``dce_clock_gate``, whose test enable is ``scan_en``. Every data register group has its own gate: the window (advance or clear), the neighbour, lerp and sample registers (stage valid), the sample queue and skid entries (write), the operand, product and accumulator registers (stage valid), and the offset and partial-sum registers. Enables come from flip-flops. Only valid bits, counters, credits, state machines and synchronizers run ungated. Gates are placed at the head of their branches, and at idle the tree toggles only up to the gates. The SRAM clock pins hang on the register tree behind their own gate rather than on a separate tree. The tree builder balances each gated branch on its own, so after the tree is built every branch whose mean arrival at the slow corner lies more than 15 ps from the register mean is corrected: a late gate moves up its own path towards the root, and an early gate gets buffers ahead of its clock pin. Leaf buffers that stand more than 10 um from the middle of their registers are moved there, because the leaf wires on the lower layers are resistive and the clock-pin slew limit at the typical corner is 60 ps.
 
 Configuration and control live on ``apb_clk``. A start and a frame done each cross as a four-phase request and acknowledge handshake through ``dce_sync``, not as a toggle or an edge. The core copies SIZE into its own registers when it takes the start request, and SIZE cannot change while BUSY is 1, so that copy is qualified by the handshake. A frame is done in the cycle in which its last partial-sum beat is transferred. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period, with ``set_false_path -hold``.
 
