@@ -80,9 +80,44 @@ dict for {name net} $touched {
 puts "eco: $changed cells added or changed, [dict size $touched] nets to route"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# The router can stop with DRT-1231 on a pin beside a new cell whose net was not
+# touched. That net loses its wires too, and the routing starts again.
+proc route_changes {} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 5} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {[llength $pins] == 0} {
+            error "eco: detailed routing stopped: $message"
+        }
+        global_route -start_incremental
+        foreach {line pin} $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance for the pin $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "eco: round $round, [$net getName] rerouted for $pin"
+        }
+        global_route -end_incremental
+    }
+    error "eco: detailed routing still stops after [expr {$round - 1}] rounds"
+}
+
+route_changes
 if {[repair_antennas]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    route_changes
 }
 check_antennas
 
