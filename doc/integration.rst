@@ -38,7 +38,7 @@ Figures that rest on the line-buffer macros are estimates, because fakeram_256x6
 Physical boundary
 -----------------
 
-The macro is a rectangle of about 1.3:1 (the placed outline of run place-02 has a die of 196.45 x 153.36 um). Signal pins are on the die edge by interface, so the cluster can abut its partners without crossing wires:
+The macro is a rectangle of about 1.3:1 (the die of run route-03 is 196.29 x 153.36 um). Signal pins are on the die edge by interface, so the cluster can abut its partners without crossing wires:
 
 .. list-table::
    :header-rows: 1
@@ -105,4 +105,4 @@ The block has one supply and one ground. Static IR drop inside the block is held
 Status
 ------
 
-The block is not signed off. It is placed at 943 ps, and the clock tree, routing and the full sign-off run are still open. The README lists the targets against the measured figures.
+The routed database of run route-03 gives SIGNOFF PASS in both modes at the three corners, with +4.4 ps of setup slack at the slow corner and +4.5 ps of hold slack at the fast corner. Its timing ECO was restarted once after a fix to the ECO script, and an uninterrupted ``make signoff`` of the present commit has not been run yet. Hold inside the block has little margin, so the cluster's flat timing should be checked with the block's netlist and parasitics rather than with the timing models alone. The README lists the targets against the measured figures.

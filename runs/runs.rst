@@ -64,6 +64,16 @@ Every run uses ``core_clk`` at 943 ps. Setup figures are at the slow corner (SS,
      - 0 (router), 0 (sign-off deck beyond stock markers)
      - 9,654 (74,025 cells)
 
+   * - route-03
+     - RTL ``0dc7bbf``, flow ``8b63192`` with the ECO retry of ``6d5aa7d``, clean checkout
+     - GDS, timing ECO, full sign-off (SIGNOFF PASS, recorded)
+     - +4.4 (sign-off, SS)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router), 0 (sign-off deck beyond stock markers)
+     - 9,639 (73,829 cells)
+
 Records
 -------
 
@@ -77,3 +87,4 @@ Records
    route_01
    power_02
    route_02
+   route_03
