@@ -54,7 +54,7 @@ Verdict
      - 0, 0
      - 0, 0
 
-Own checks on the final database, all passed: the four-state simulation of the routed netlist (16), the scan shift through all sixteen chains (17), the SLVT share, the floorplan and scan targets (10) and the idle-power estimate. Their figures are in the README and the table of runs.
+Own checks on the final database, all passed, and ``make signoff`` ended with status 0: the four-state simulation of the routed netlist (16), the scan shift through all sixteen chains (17), the SLVT share (878 of 73,829 cells, 1.19%), the floorplan and scan targets (10, 53.7% utilization) and the idle-power estimate (6.98% at SS, 4.48% at TT, on placement parasitics with the routed tree). ``make views`` then wrote the hand-off views of this database.
 
 Flow and ECO
 ------------

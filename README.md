@@ -2,9 +2,9 @@
 
 `dce` is one deformable convolution engine of the NPU cluster, implemented as a flat ASAP7 macro. It computes a 3x3 deformable convolution on signed INT8 feature maps, 8 input channels by 16 output channels per pass, with bilinear sampling at per-tap offsets of up to two pixels. Features, offsets and weights arrive on valid/ready streams and four INT32 partial sums leave per beat. It holds eight fakeram_256x64 line-buffer macros, a 7x7x8 window in flip-flops, nine interpolators and four MAC columns, and runs at `core_clk` = 943 ps (1.06 GHz) with an APB register port on `apb_clk` (200 MHz, asynchronous).
 
-<img src="runs/route_02.png" width="360" alt="routed dce: line-buffer macros in the west corners, window and interpolators in the strip between them, MAC columns in the east half">
+<img src="runs/route_03.png" width="360" alt="routed dce: line-buffer macros in the west corners, window and interpolators in the strip between them, MAC columns in the east half">
 
-The block is **not signed off**. Its latest routed database (route-02, the timing ECO of a clean-checkout `make signoff`) meets setup and hold at every corner and passes DRC, LVS, IR drop, power, equivalence and the bench, but misses three limits: the skew of one port register against the clock mean (59 ps against 47), the clock-pin slew of eight registers at the typical corner (67 ps against 60), and the data slew of one select net (354 ps against 320). The flow changes that address them are in the run after route-02, and no run has been recorded with `--record` yet.
+The routed database of run route-03 gives **SIGNOFF PASS** in both modes at the slow, typical and fast corners, and the project's own checks pass on it. route-03 is `make signoff` on a clean checkout of commit `8b63192`, whose timing ECO stopped once in detailed routing; the ECO script was then fixed (commit `6d5aa7d`) and the same checkout finished the run from the ECO stage on. An uninterrupted `make signoff` of the present commit has not been run yet. The figures are recorded in `runs/signoff.csv`, and `signoff/pending` is empty.
 
 The RTL is frozen at commit `0dc7bbf` (see the plan, RTL freeze). A later RTL change needs a reason from a report, a review finding or a failing test.
 
@@ -12,20 +12,19 @@ The RTL is frozen at commit `0dc7bbf` (see the plan, RTL freeze). A later RTL ch
 
 | Target | Limit (specification) | Measured | Run |
 |---|---|---|---|
-| Setup, 943 ps, slow corner | slack >= 0 | +7.9 ps (sign-off) | route-02 |
-| Hold, fast and slow corner | slack >= 0 | +9.1 ps at FF, +25.4 ps at SS (sign-off) | route-02 |
+| Setup, 943 ps, slow corner | slack >= 0 | +4.4 ps (sign-off) | route-03 |
+| Hold, fast and slow corner | slack >= 0 | +4.5 ps at FF, +14.1 ps at SS (sign-off) | route-03 |
 | Throughput | at most 32 cycles per pixel | 32 | bench workload run |
-| SLVT share | at most 32% of cells | 1.39% (1,029 of 74,025 cells) | route-02, `scripts/checks/vt_share.tcl` |
-| Standard-cell idle power | at most 15% of the workload's | 7.18% at SS, 4.59% at TT (routed netlist, placement parasitics, an estimate) | route-02, `scripts/power/idle_power.sh` |
-| Static IR drop | within 3% per rail | 1.18% (8.3 mV) | route-02 |
-| Outline | about 1.3:1 at 52% | core 192.0 x 149.0 um (1.29:1), 52.0% placed, 53.8% final | route-02 |
-| Placed cells | about 50,000 (an estimate) | 74,025 in the final database | route-02 |
-| DRC, LVS | clean | clean (0 beyond the stock markers) | route-02 |
-| Clock-pin slew at TT | at most 60 ps (sign-off limit for ASAP7) | 66.9 ps on 8 pins | route-02 |
-| Port register skew at SS | within 47 ps of the mean (sign-off limit for ASAP7) | 59.2 ps on 1 of 1,211 registers | route-02 |
-| Data slew at SS | at most 320 ps (Liberty) | 354 ps on 49 pins | route-02 |
+| SLVT share | at most 32% of cells | 1.19% (878 of 73,829 cells) | route-03, `scripts/checks/vt_share.tcl` |
+| Standard-cell idle power | at most 15% of the workload's | 6.98% at SS, 4.48% at TT (routed netlist, placement parasitics, an estimate) | route-03, `scripts/power/idle_power.sh` |
+| Static IR drop | within 3% per rail | 1.19% (8.3 mV) | route-03 |
+| Outline | about 1.3:1 at 52% | core 192.0 x 149.0 um (1.29:1), 52.0% placed, 53.7% final | route-03 |
+| Placed cells | about 50,000 (an estimate) | 73,829 in the final database | route-03 |
+| DRC, LVS | clean | clean (0 beyond the stock markers) | route-03 |
+| Clock-pin slew at TT | at most 60 ps (sign-off limit for ASAP7) | 54.2 ps | route-03 |
+| Port register skew at SS | within 47.2 ps of the mean (sign-off limit for ASAP7) | 31.5 ps | route-03 |
 
-The run records, with their commits, are in `runs/` (`runs/runs.rst`). Items that a run fails stand in `signoff/pending` with their figures.
+The run records, with their commits, are in `runs/` (`runs/runs.rst`), with report excerpts of the routed runs (`runs/route_03_excerpts.txt`). Items that a run fails stand in `signoff/pending` with their figures.
 
 ## Tools
 
