@@ -40,6 +40,7 @@ The project needs the installed `signoff` command (the sign-off: only its SIGNOF
 | `make views` | the hand-off views of the final database under `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode |
 | `make idle-power` | idle-power estimate at SS and TT on the placed netlist |
 | `make signoff` | the whole flow to GDS with the ECO, the sign-off command and the project's own checks on the final database (hours; outside CI) |
+| `make signoff SIGNOFF_FLAGS=--record` | the same, and the sign-off figures are written to `runs/signoff.csv`, which later runs are compared with |
 | `signoff run signoff/dce.toml --only design,bench` | the testbench on the RTL |
 
 `build/` holds every product and is never committed. The interface is specified in `doc/interface.rst`, the plan in `doc/plan.rst`, and the review of the plan in `doc/design_review.rst`.
