@@ -86,3 +86,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 32.0
+
+# outline fixed at RTL freeze: die 196.29 x 153.36 um (core 191.97 x 149.04 um, 1.29:1,
+# 2.16 um margin), which gives the specification's 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30104
