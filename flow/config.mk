@@ -29,9 +29,7 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
 # floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.77
-export CORE_MARGIN = 2.16
+# the outline script sets the frozen core and die
 export PRE_FLOORPLAN_TCL = $(DCE_ROOT)/flow/outline.tcl
 export POST_FLOORPLAN_TCL = $(DCE_ROOT)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DCE_ROOT)/flow/macros.tcl

@@ -43,6 +43,21 @@ set aspect [expr {$core_width / $core_height}]
 result utilization [expr {$utilization >= 48.0 && $utilization <= 58.0}] [format "%.1f %% of a %.1f x %.1f um core (target 52 %%, placed cells 48 to 58)" $utilization $core_width $core_height]
 result aspect [expr {$aspect >= 1.2 && $aspect <= 1.4}] [format "width over height %.2f (target about 1.3)" $aspect]
 
+# outline frozen at RTL freeze, to the database unit
+set frozen_die {0 0 196.290 153.360}
+set frozen_core {2.160 2.160 194.130 151.200}
+set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $units}}]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $units}}]
+set same 1
+foreach value [concat $die_box $core_box] frozen [concat $frozen_die $frozen_core] {
+    if {round($value * $units) != round($frozen * $units)} {
+        set same 0
+    }
+}
+result outline $same [format "die %.3f x %.3f um, core %.3f x %.3f um at (%.3f, %.3f) (frozen die 196.290 x 153.360, core 191.970 x 149.040 at 2.160)" \
+    [expr {[lindex $die_box 2] - [lindex $die_box 0]}] [expr {[lindex $die_box 3] - [lindex $die_box 1]}] \
+    $core_width $core_height [lindex $core_box 0] [lindex $core_box 1]]
+
 # macros: eight line buffers, four on the north edge and four on the south edge of
 # the west half, mirrored in pairs so that two pin edges face each channel
 set north 0
