@@ -1,7 +1,7 @@
 Plan
 ====
 
-The engine computes a 3x3 deformable convolution on signed INT8 feature maps. For every output pixel it receives nine tap offsets, samples each of the 8 input channels at the nine displaced positions by bilinear interpolation, and multiplies the 72 samples by the weights of 16 output channels with INT32 accumulation. It is one of the two engines of the NPU, one per cluster, and is closed as one flat ASAP7 macro (``dce``) of about 50,000 placed standard cells and eight 256x64 line-buffer SRAMs at a ``core_clk`` period of 943 ps. Ports, beat formats, registers and the outcome of each reset are given in Interface and are not repeated here.
+The engine computes a 3x3 deformable convolution on signed INT8 feature maps. For every output pixel it receives nine tap offsets, samples each of the 8 input channels at the nine displaced positions by bilinear interpolation, and multiplies the 72 samples by the weights of 16 output channels with INT32 accumulation. It is one of the two engines of the NPU, one per cluster, and is closed as one flat ASAP7 macro (``dce``) of about 74,000 placed standard cells and eight 256x64 line-buffer SRAMs at a ``core_clk`` period of 943 ps. The first estimate of 50,000 cells was too low, and the size is corrected in Floorplan. Ports, beat formats, registers and the outcome of each reset are given in Interface and are not repeated here.
 
 Units
 -----
@@ -76,7 +76,7 @@ S0 to S3 do not stall once a step has issued. A queue credit is taken at issue a
 
 The throughput figure ``cycles_per_pixel`` is the mean interval between output pixels inside a row of the sustained run, excluding the first pixel of each row. It must be at most 32 with ``COLUMNS`` = 4.
 
-``COLUMNS`` is 4. The specification allows 3 to 5. Three columns would give 48 steps per pixel, and five columns give the same 32 steps as four because 16 output channels still take four groups. The weight beat is 72 x ``COLUMNS`` bits, while the partial-sum beat stays four INT32 lanes for every ``COLUMNS`` and other counts are repacked into those lanes. The first synthesis gave 71,021 standard cells, 42% above the planned 50,000 (run place-02 in the run records). ``COLUMNS`` stays at 4, since three columns would break the throughput limit and five add cells without throughput.
+``COLUMNS`` is 4. The specification allows 3 to 5. Three columns would give 48 steps per pixel, and five columns give the same 32 steps as four because 16 output channels still take four groups. The weight beat is 72 x ``COLUMNS`` bits, while the partial-sum beat stays four INT32 lanes for every ``COLUMNS`` and other counts are repacked into those lanes. ``COLUMNS`` stays at 4, since three columns would break the throughput limit and five add cells without throughput.
 
 Line buffer and window
 ----------------------
@@ -192,78 +192,120 @@ The streams carry no frame markers. The four stream partners in the cluster shar
 Scan
 ----
 
-The block has full scan on 16 chains, 15 of ``core_clk`` flip-flops and one of ``apb_clk`` flip-flops. No chain changes clock, and no lockup latch is needed. At about 6,800 core flip-flops a core chain holds about 450 flip-flops, and the APB chain about 70. Scan flip-flops are SDFHx1 to SDFHx4, whose QN output inverts the chain. The reset synchronizers and the first stages of the other synchronizers are left out of the chains. The RTL has the scan ports with ``scan_out`` tied low. The flow swaps flip-flops and stitches chains by location after global placement. Each core chain takes one fifteenth of the core flip-flops in a vertical strip, and within the strip it visits one clock-gate branch after another, so that neighbours in a chain share a gate and the shift path between them needs no hold buffer against the skew between gated branches. The project's shift simulation flushes every chain.
+The block has full scan on 16 chains, 15 of ``core_clk`` flip-flops and one of ``apb_clk`` flip-flops. No chain changes clock, and no lockup latch is needed. In route-03 the chains hold 7,362 scan flip-flops, 488 in each of fourteen core chains, 476 in the last core chain and 54 in the APB chain (``scripts/checks/scan_chains.tcl``). Scan flip-flops are SDFHx1 to SDFHx4, whose QN output inverts the chain. The reset synchronizers and the first stages of the other synchronizers are left out of the chains. The RTL has the scan ports with ``scan_out`` tied low. The flow swaps flip-flops and stitches chains by location after global placement. Each core chain takes one fifteenth of the core flip-flops in a vertical strip, and within the strip it visits one clock-gate branch after another, so that neighbours in a chain share a gate and the shift path between them needs no hold buffer against the skew between gated branches. The project's shift simulation flushes every chain.
 
 Floorplan
 ---------
 
-The outline is sized from the cell area by unit. The table below is an estimate from flip-flop and cell counts (0.36 um2 per scan flip-flop, 0.10 um2 per logic cell on average) and is kept here as the basis of the plan. The measured per-unit table of the placed design is in the run record place-02, where the interpolators (about 640 cells a lerp) and the MAC columns take more than this estimate.
+The planned size is about 70,500 standard cells after synthesis (70,502 in route-03) and about 74,000 after placement, the clock tree and repair. The first estimate of 50,000 cells was made from flip-flop counts at 0.10 um2 for each logic cell and fell short mainly in the interpolators (about 680 cells a lerp in route-03) and the MAC columns. The table gives the placed design by unit in the final database of route-03 and is printed by ``scripts/unit_table.tcl``. Clock gates and tie cells are counted apart from the units that hold them, repair buffers placed inside a unit count with it, and fillers and the eight macros are left out.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
+     - Cells
      - Flip-flops
-     - Logic cells
      - Area (um2)
    * - ``dce_window``
-     - 3,140
-     - 5,500
-     - 1,680
+     - 11,661
+     - 3,157
+     - 1,884.07
    * - ``dce_read_net``
-     - 380
-     - 5,000
-     - 640
+     - 7,206
+     - 432
+     - 830.96
    * - ``dce_linebuf``, without macros
-     - 60
-     - 2,600
-     - 280
+     - 3,988
+     - 11
+     - 383.70
    * - ``dce_offset``
-     - 200
-     - 900
-     - 160
+     - 423
+     - 109
+     - 63.26
    * - ``dce_bilinear``
-     - 180
-     - 4,900
-     - 560
+     - 18,343
+     - 324
+     - 2,053.10
    * - ``dce_sample_queue``
-     - 440
-     - 500
-     - 210
+     - 1,085
+     - 441
+     - 224.97
    * - ``dce_mac_column``, four instances
-     - 1,060
-     - 16,000
-     - 1,980
+     - 20,469
+     - 1,320
+     - 2,691.66
    * - ``dce_skid``, three instances
-     - 990
-     - 900
-     - 450
+     - 2,622
+     - 1,007
+     - 496.27
    * - ``dce_psum_queue``
+     - 808
      - 260
-     - 300
-     - 120
+     - 145.00
    * - ``dce_seq``
-     - 120
-     - 1,400
-     - 180
-   * - ``dce_apb_regs`` and synchronizers
-     - 70
-     - 500
-     - 80
-   * - clock tree, hold and repair buffers
+     - 2,051
+     - 250
+     - 275.12
+   * - ``dce_apb_regs``
+     - 232
+     - 57
+     - 36.64
+   * - ``dce_reset_sync``, four instances
+     - 8
+     - 8
+     - 3.03
+   * - ``dce`` top level (output gating)
+     - 10
      -
-     - 4,500
-     - 450
+     - 0.99
+   * - clock gates of all units
+     - 45
+     -
+     - 11.81
+   * - tie cells of all units
+     - 25
+     -
+     - 1.09
+   * - clock tree buffers
+     - 1,273
+     -
+     - 259.48
+   * - hold buffers
+     - 2,465
+     -
+     - 180.14
+   * - repair buffers
+     - 394
+     -
+     - 44.66
+   * - port buffers
+     - 689
+     -
+     - 50.43
+   * - scan-out gates
+     - 32
+     -
+     - 3.03
+   * - tap and boundary cells
+     - 3,862
+     -
+     - 112.62
+   * - Total without tap cells
+     - 73,829
+     - 7,376
+     - 9,639.42
    * - Total
-     - 6,900
-     - 43,000
-     - 6,790
+     - 77,691
+     - 7,376
+     - 9,752.04
 
-With the eight macros at 16.72 x 42 um (5,618 um2) the placed area is about 12,400 um2. At 52% utilization with the macros counted the outline needs 23,850 um2, which at 1.3:1 gives 176 x 135 um. The first outline is 175 x 135 um (23,625 um2, 52.5%). Sized by the same rule from the synthesized area, the placed outline of run place-02 has a core of 192.1 x 149.0 um (die 196.45 x 153.36 um) at 52.2%.
+The flow's own cell figures (73,829 cells and 9,639 um2 in route-03) leave out the tap and boundary cells. The eight macros at 16.72 x 42 um add 5,618 um2.
 
-Four macros form a row in the north-west corner and four in the south-west corner, flush with the north and south edges. Every macro has its signal pins on one long edge on M4. The macros of each pair are mirrored to face a shared pin channel of about 10 um, which makes a row about 87 um wide. The channels run north-south, open onto the strip between the rows and carry soft placement blockages. The strip is 135 - 2 x 42 = 51 um tall. West of x = 87 um it holds about 4,400 um2 and receives the window storage, the write path, the rotation and the two west skid buffers, about 1,900 um2 or 43% before the clock tree and repair, which must end near 50%. The channel select (about 240 um2 of the window's area) is placed east of the strip beside the read network, followed by the nine interpolators at reduced placement density and then the sample queue. The MAC columns fill the east half under the weight pins, with the output queue beside them. The sequencer, the APB registers and the clock entry are on the south edge east of the south-west macros.
+The outline was frozen with the RTL. The core is 191.97 x 149.04 um (1.29:1) inside a 2.16 um margin, so the die is 196.29 x 153.36 um (30,103 um2). It was sized at 52% utilization from the synthesized cell area with the macros, with its height a multiple of 2.16 um so that both macro rows sit on the row grid and on the M4 tracks of their pins. The floorplan now takes the core and die as fixed figures instead of deriving the core from the synthesized cell area, and it reports the utilization that they give, 52.0% for the synthesis of route-03 (14,875 um2 of cells, flip-flops counted at the area of their scan version, and macros). The floorplan check (``scripts/checks/floorplan.tcl``) holds the die and core to these figures. With the tap cells, the final database of route-03 is at 53.7%.
 
-Pins are placed by interface from the scripts, on M4 on the west and east edges and on M5 on the north and south edges.
+Four macros form a row in the north-west corner and four in the south-west corner, flush with the north and south core edges. Every macro has its signal pins on one long edge on M4. The macros of each pair are mirrored to face a shared pin channel of 10.8 um, which makes a row 88.48 um wide. The channels run north-south, open onto the strip between the rows and carry soft placement blockages. The strip is 149.04 - 2 x 42 = 65.04 um tall and 88.48 um wide (5,755 um2). It receives the window storage, the write path, the rotation and the two west skid buffers, and its standard-cell density must end near 50%. In route-03 it is 44.8% after placement and 47.5% in the final database (``scripts/report/strip_density.tcl``). The channel select (about 240 um2 of the window's area) is placed east of the strip beside the read network, followed by the nine interpolators at reduced placement density and then the sample queue. The MAC columns fill the east half under the weight pins, with the output queue beside them. The sequencer, the APB registers and the clock entry are on the south edge east of the south-west macros.
+
+Pins are placed by interface from the scripts, on M4 on the west and east edges and on M5 on the north and south edges. Integration gives the positions that the pin placer chose in route-03.
 
 .. list-table::
    :header-rows: 1
@@ -292,11 +334,11 @@ Pins are placed by interface from the scripts, on M4 on the west and east edges 
 Power
 -----
 
-The standard cells are fed by followpin rails on M1 and M2 and by straps on M5 and M6. A mesh on M8 and M9 carries power only, and the block's power pins are on M9. Signals route on M1 to M7. Each SRAM has its own grid joined to its M4 power pins.
+The standard cells are fed by followpin rails on M1 and M2 and by straps on M5, M6 and M7. A mesh on M8 and M9 carries power only, and the block's power pins are on M9. Signals route on M1 to M7. Each SRAM has its own grid joined to its M4 power pins.
 
 Static IR drop must stay within 3% per rail, which is 21 mV at the typical 0.7 V supply. For this analysis each line-buffer macro counts at 3 mW while accessed, an estimate, so the eight macros draw about 24 mW against about 8.5 mW for the standard cells. About three quarters of the current is therefore drawn in the two western corners, where the mesh and the macro grids must be densest.
 
-Standard-cell idle power (clock running, no valid input) must be at most 15% of the sustained run's, at both the slow and the typical corner. At the slow corner leakage is 6 to 14 times the typical figure, depending on the flavour, and the threshold-voltage plan decides the ratio there. The estimate below uses the library's state-averaged leakage and the cell counts of the area table. It is not a measured figure, and it will be replaced by the idle-power estimate from the first placed netlist.
+Standard-cell idle power (clock running, no valid input) must be at most 15% of the sustained run's, at both the slow and the typical corner. At the slow corner leakage is 6 to 14 times the typical figure, depending on the flavour, and the threshold-voltage plan decides the ratio there. The estimate below was made before the first synthesis from the library's state-averaged leakage and the first cell estimate of about 50,000 cells, and it set the threshold-voltage plan. The figures measured since are given after it.
 
 .. list-table::
    :header-rows: 1
@@ -331,9 +373,11 @@ Standard-cell idle power (clock running, no valid input) must be at most 15% of 
 
 The clock line counts about 750 fF switched every cycle (the 2 fF clock pins of the gates, the ungated flip-flops and the tree wire) plus the internal energy of those cells. The sustained figure assumes about 3,700 flip-flops clocked in a typical cycle, since the window is clocked only once per pixel, and the switching of the MAC columns and interpolators. With LVT flip-flops and 16% to 32% of the cells in SLVT, leakage alone would be 0.9 to 1.3 mW at the slow corner and most of the idle power, and the ratio would be 18% to 23%.
 
-The threshold-voltage plan follows from these figures. RVT is the first flavour for flip-flops, clock buffers, clock gates and every unit off the critical cones (window, skids, queues, rotation, sequencer and APB). LVT serves the lerp, multiplier and column-sum cones. SLVT is used only where timing repair proves it necessary. The specification allows at most 32% SLVT, but by this estimate each percent of cells moved from LVT to SLVT adds about 0.3 points to the slow-corner ratio. The idle limit is then reached near 19% SLVT, and repair must stay well below that. Flavours are recovered by slack after routing, and timing is repaired at the slow and fast corners. In the present flow synthesis chooses between RVT and LVT by timing in every unit (61% RVT and 39% LVT in run place-02) and only repair may use SLVT (0.16% of cells there).
+``scripts/power/idle_power.sh`` measures the ratio on the routed netlist with the activity of the bench tests ``idle`` and ``workload``. In route-03, on placement parasitics with the routed tree, the standard cells draw 1.53 mW idle against 21.92 mW sustained at SS (6.98%), and 1.21 mW against 27.02 mW at TT (4.48%). Both idle figures are about twice the estimate, but the sustained figures are about three times as large, so the ratio stays well inside the limit.
+
+The threshold-voltage plan follows from the estimate. RVT is the first flavour for flip-flops, clock buffers, clock gates and every unit off the critical cones (window, skids, queues, rotation, sequencer and APB). LVT serves the lerp, multiplier and column-sum cones. SLVT is used only where timing repair proves it necessary. The specification allows at most 32% SLVT, but by this estimate each percent of cells moved from LVT to SLVT adds about 0.3 points to the slow-corner ratio. The idle limit is then reached near 19% SLVT, and repair must stay well below that. Flavours are recovered by slack after routing, and timing is repaired at the slow and fast corners. In the present flow synthesis chooses between RVT and LVT by timing in every unit (61% RVT and 39% LVT in run place-02), and only repair may use SLVT (878 of 73,829 cells, 1.19%, in route-03, ``scripts/checks/vt_share.tcl``).
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``0dc7bbf``. Its last change advances the output column and row counters one cycle after the last beat of a pixel, from a register, because in run route-01 ``psum_ready`` reached the output-row counter through its enable logic and missed setup by 13.8 ps at the slow corner. The outline (a core of 192.0 x 149.0 um, 52% placed utilization) is fixed with it. From this commit on, a change to the RTL needs a reason from a report, a review finding or a failing test, and the run that follows it is recorded.
+The RTL is frozen at commit ``0dc7bbf``. Its last change advances the output column and row counters one cycle after the last beat of a pixel, from a register, because in run route-01 ``psum_ready`` reached the output-row counter through its enable logic and missed setup by 13.8 ps at the slow corner. The outline (core 191.97 x 149.04 um, die 196.29 x 153.36 um) is frozen with it, as given in Floorplan. From this commit on, a change to the RTL needs a reason from a report, a review finding or a failing test, and the run that follows it is recorded.
