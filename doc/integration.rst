@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The engine is delivered as one hard macro, ``dce``, for each NPU cluster. This page gives what the chip integration team needs beyond the ports and registers of Interface: the views, the physical boundary, clocks and resets at the cluster level, test, power and the present state of sign-off.
+The engine is delivered as one hard macro, ``dce``, and the NPU holds two of them, one in each cluster. The cluster builds its own clock tree, power grid and timing around each engine from the views below, and needs nothing else from the block beyond the ports and registers of Interface. Every figure here comes from the final database of run route-03 and names that run, and a later run will replace them.
 
 Views
 -----
@@ -14,13 +14,13 @@ Views
      - Content
    * - GDS
      - ``dce.gds``
-     - the routed layout with the eight line-buffer macros as instances of fakeram_256x64
+     - the routed layout, with the eight line-buffer macros in the abstract layout of fakeram_256x64
    * - LEF
      - ``dce.lef``
-     - abstract with pins and obstructions, signals on M1 to M7 only
+     - abstract of 196.29 x 153.36 um with the signal pins, the supply pins on M9 and obstructions on M1 to M9 over the whole block
    * - Liberty
      - ``dce_slow.lib``, ``dce_fast.lib``
-     - timing models at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 25 C)
+     - timing models at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C)
    * - netlist
      - ``dce.v``
      - the final Verilog netlist with scan flip-flops and stitched chains
@@ -31,35 +31,138 @@ Views
      - ``dce_func.sdc``, ``dce_shift.sdc``
      - the functional and scan-shift constraints of the block, standalone
 
-``make views`` writes them to ``build/views/`` from the final database. Each timing model is written in an OpenROAD session that has only its own corner loaded, because with both corners loaded the fast model takes the slow clock-to-output delays and hides hold misses at the top level. The models are written without the port driving cells of the block constraints, since ``write_timing_model`` would otherwise add the clock port driver to every arc. The port budgets of the block constraints count from the register nearest the mean clock arrival, which the standalone SDC names explicitly.
+``make views`` writes them to ``build/views/`` from the final database. Each timing model is written in an OpenROAD session that has only its own corner loaded, because with both corners loaded the fast model takes the slow clock-to-output delays and hides hold misses at the top level. The models are written with propagated clocks, so every arc includes the clock insertion inside the block. They are written without the port driving cells of the block constraints, since ``write_timing_model`` would otherwise add the clock port driver to every arc.
 
-Figures that rest on the line-buffer macros are estimates, because fakeram_256x64 has an abstract layout and a typical-only timing view.
-
-Physical boundary
------------------
-
-The macro is a rectangle of about 1.3:1 (the die of run route-03 is 196.29 x 153.36 um). Signal pins are on the die edge by interface, so the cluster can abut its partners without crossing wires:
+The port budgets of the constraints count from the register nearest the mean clock arrival of its clock. The standalone SDC of each mode names that register, which the project's own SDC finds on the routed tree. In route-03 these are the following clock pins.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - west
-     - ``feat_*`` and ``offs_*`` at the middle of the edge
-   * - north
-     - ``wgt_*`` over the east half
-   * - east
-     - ``psum_*`` at the middle of the edge
-   * - south
-     - ``apb_*``, ``core_clk``, ``core_rst_n``, ``scan_*``
+   * - Mode
+     - ``core_clk`` reference
+     - ``apb_clk`` reference
+   * - functional
+     - ``g_column[1].u_mac/weight_q[48]$_DFF_P_/CLK``
+     - ``u_apb_regs/prdata[16]$_SDFFE_PN0P_/CLK``
+   * - shift
+     - ``u_seq/read_enable[3]$_SDFF_PN0_/CLK``
+     - ``u_apb_regs/prdata[16]$_SDFFE_PN0P_/CLK``
 
-The block's supply pins are on M9. The block uses M1 to M7 for signals and M8 and M9 for its own power mesh, so cluster signals must be routed around the block.
+Pins
+----
+
+The die is 196.29 x 153.36 um (route-03, the outline frozen with the RTL), with the core 2.16 um inside it on every side. Signal pins sit on the die edge by interface, on M4 on the west and east edges and on M5 on the north and south edges. Positions are pin centres, measured from the south-west corner of the die, along y on the west and east edges and along x on the north and south edges. Within a bus the pin placer orders the bits by wire length, not by index, so each bus is given as the span it occupies, and single pins that lie inside a span are listed after it. The LEF gives every pin, and ``scripts/report/pin_order.tcl`` prints the order of a database along each edge with bus bits run together.
+
+.. list-table:: West edge, M4, 212 pins, south to north (route-03)
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From (um)
+     - To (um)
+   * - ``offs_data[143:0]``
+     - 144
+     - 46.188
+     - 87.660
+   * - ``feat_data[63:0]``
+     - 64
+     - 100.332
+     - 106.668
+   * - ``feat_ready``, ``offs_ready``, ``offs_valid``, ``feat_valid``
+     - 4
+     - 106.860
+     - 107.148
+
+.. list-table:: North edge, M5, 290 pins, west to east (route-03)
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From (um)
+     - To (um)
+   * - ``wgt_data[287:0]``
+     - 288
+     - 117.708
+     - 186.636
+   * - ``wgt_ready``, ``wgt_valid`` (inside the span)
+     - 2
+     - 129.804
+     - 130.092
+
+.. list-table:: East edge, M4, 130 pins, south to north (route-03)
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From (um)
+     - To (um)
+   * - ``psum_data[127:0]``
+     - 128
+     - 51.756
+     - 101.676
+   * - ``psum_valid``, ``psum_ready`` (inside the span)
+     - 2
+     - 95.148
+     - 95.244
+
+.. list-table:: South edge, M5, 119 pins, west to east (route-03)
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - From (um)
+     - To (um)
+   * - ``apb_paddr[11:0]``
+     - 12
+     - 94.668
+     - 97.836
+   * - ``apb_pwdata[31:0]``
+     - 32
+     - 95.148
+     - 105.612
+   * - ``apb_prdata[7:0]``, ``apb_prdata[27:16]``
+     - 20
+     - 94.860
+     - 107.820
+   * - ``scan_in[15:0]``
+     - 16
+     - 96.876
+     - 101.004
+   * - ``apb_pslverr``, ``apb_pwrite``, ``apb_psel``, ``apb_penable``
+     - 4
+     - 95.340
+     - 96.684
+   * - ``apb_rst_n``, ``scan_en``, ``apb_pready``, ``apb_irq``
+     - 4
+     - 97.356
+     - 98.028
+   * - ``core_clk``
+     - 1
+     - 98.124
+     - 98.124
+   * - ``core_rst_n``
+     - 1
+     - 99.852
+     - 99.852
+   * - ``apb_clk``
+     - 1
+     - 101.388
+     - 101.388
+   * - ``apb_prdata[15:8]``, ``apb_prdata[31:28]``
+     - 12
+     - 162.444
+     - 190.860
+   * - ``scan_out[15:0]``
+     - 16
+     - 163.116
+     - 192.204
+
+In route-03 the twelve ``apb_prdata`` bits east of x = 160 um are the ones that read 0, because no register has a field in them (Interface, Registers).
 
 Port timing
 -----------
 
-Every output comes from a flip-flop, and every input reaches its first flip-flop through at most an enable or a select, except ``psum_ready``, which pops the partial-sum queue in the same cycle. The budgets below are the delays outside the block, counted from the mean clock arrival at the block's registers.
+Every output comes from a flip-flop, and every input reaches its first flip-flop through at most an enable or a select, except ``psum_ready``, which pops the partial-sum queue in the same cycle. The budgets below are the delays outside the block, counted from the mean clock arrival at the block's registers. Drivers are assumed to be BUFx4 cells and loads 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -83,26 +186,179 @@ Every output comes from a flip-flop, and every input reaches its first flip-flop
      - 2.5 ns
      - 2.5 ns
 
-The weight source sits across the cluster, which is why its input budget is the largest. Drivers are assumed to be BUFx4 cells and loads 10 fF.
+The weight source sits across the cluster, which is why its input budget is the largest.
 
-Clocks and resets
------------------
+Clocks
+------
 
 ``core_clk`` (943 ps) and ``apb_clk`` (5 ns) are asynchronous. The block synchronizes every crossing itself, so the cluster needs no relation between the two clocks. Each clock has its own tree inside the block, starting at its pin on the south edge.
 
-Both resets may be asserted asynchronously and are released inside the block. The four stream partners of one engine (feature and offset sources, the weight buffer and the partial-sum sink) must share ``core_rst_n`` with it, because the streams carry no frame markers. A core reset then restarts every stream at a frame boundary. An APB reset alone may be applied at any time, with the outcomes given in Interface.
+The table gives the clock arrival at the clock pins inside the block, measured from the clock pin of the block, on the final database of route-03 with its extracted parasitics. Each pin's arrival is taken midway between its early and its late arrival, so the 5% derates of the constraints cancel, and clock gates are not counted as sinks. ``scripts/report/clock_insertion.tcl`` makes the table one corner at a time, and the means agree with the clock arrivals of the sign-off report.
 
-Test
+.. list-table:: Clock insertion delay (route-03)
+   :header-rows: 1
+
+   * - Clock pins
+     - Corner
+     - Pins
+     - Mean (ps)
+     - Min (ps)
+     - Max (ps)
+     - Spread (ps)
+   * - ``core_clk`` registers
+     - SS
+     - 7,315
+     - 392.9
+     - 368.6
+     - 433.8
+     - 65.2
+   * - ``core_clk`` line-buffer macros
+     - SS
+     - 8
+     - 346.4
+     - 336.5
+     - 355.9
+     - 19.3
+   * - ``apb_clk`` registers
+     - SS
+     - 61
+     - 71.6
+     - 70.7
+     - 72.5
+     - 1.7
+   * - ``core_clk`` registers
+     - FF
+     - 7,315
+     - 213.5
+     - 197.9
+     - 240.5
+     - 42.7
+   * - ``core_clk`` line-buffer macros
+     - FF
+     - 8
+     - 196.4
+     - 187.5
+     - 205.1
+     - 17.6
+   * - ``apb_clk`` registers
+     - FF
+     - 61
+     - 38.4
+     - 37.8
+     - 39.1
+     - 1.3
+
+The cluster's tree must treat each clock pin of the block as a sink with the mean register arrival as its insertion delay (in route-03, ``core_clk`` 392.9 ps at SS and 213.5 ps at FF, ``apb_clk`` 71.6 ps and 38.4 ps), and balance it against the cluster registers that exchange data with the block. The port budgets above assume exactly this balance. In route-03 the line-buffer macros are clocked 46.5 ps (SS) and 17.1 ps (FF) ahead of the register mean. They exchange no data with the cluster, so their earlier clock matters only inside the block, where sign-off has timed it.
+
+Resets
+------
+
+Both resets may be asserted asynchronously and are released inside the block, two cycles of their own clock after the pin is released. Each reset pin is bounded to one ``core_clk`` period from the pin to its reset synchronizers and has no hold or removal check, so the cluster's reset tree needs no balance with either clock.
+
+A core reset alone aborts the running frame and empties the block's queues, and the APB registers keep their values. An APB reset alone returns the registers to their reset values, and the core finishes its running frame without reporting it. Interface (Resets) gives the outcome of each reset in every phase of the start and done handshakes. The four stream partners of one engine (feature and offset sources, the weight buffer and the partial-sum sink) must share ``core_rst_n`` with it, because the streams carry no frame markers. A core reset then restarts every stream at a frame boundary.
+
+Scan
 ----
 
-The block has full scan on sixteen chains (fifteen on ``core_clk`` flip-flops and one on ``apb_clk`` flip-flops). In shift mode ``scan_en`` is 1 and both clocks run at 10 ns, with input and output budgets of 4 ns. Every clock gate is opened by ``scan_en``. The reset synchronizers and the first stages of the other synchronizers are not in any chain. ``scan_en`` and ``scan_in`` must be held at 0 in functional mode.
+The block has full scan on sixteen chains, which never change clock. Each chain runs from ``scan_in[n]`` to ``scan_out[n]``, and each ``scan_out`` is the AND of its chain's last flip-flop and ``scan_en``. The reset synchronizers and the first stages of the other synchronizers are not in any chain. Every chain has an even number of flip-flops, so every chain returns its pattern true.
+
+.. list-table:: Scan chains (route-03, ``scripts/checks/scan_chains.tcl``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in each chain
+   * - 0 to 13
+     - ``core_clk``
+     - 488
+   * - 14
+     - ``core_clk``
+     - 476
+   * - 15
+     - ``apb_clk``
+     - 54
+   * - all sixteen
+     -
+     - 7,362 in total
+
+The shift simulation of route-03 (``scripts/checks/scan_shift.sh``) flushed every chain through the routed netlist. In shift mode both clocks run at 10 ns (100 MHz), with input and output budgets of 4 ns from the mean clock arrival, and every clock gate is opened by ``scan_en``. ``scan_en`` is a constant in both constraint sets (0 in functional mode, 1 in shift) and is never timed. It reaches every scan flip-flop and clock gate, so it must change only while both clocks are stopped, or the cluster must time the change itself on the block's netlist and parasitics. Capture at speed is not covered by the views. ``scan_en`` and ``scan_in`` must be held at 0 in functional mode.
 
 Power
 -----
 
-The block has one supply and one ground. Static IR drop inside the block is held to 3% of the supply, counting each line-buffer macro at 3 mW while accessed, an estimate. The cluster's own drop adds to the block's, so the cluster grid must leave the block its share of the drop budget. The clock gates stop every data register group when no frame is running, so the idle power of the block is mostly leakage and the clock trunks up to the gates.
+The block has one supply (VDD) and one ground (VSS), both pins on M9. Each has nine straps, 1.6 um wide at a pitch of 21.6 um, running north to south over the core from y = 2.151 to 151.209 um. The VSS straps start at x = 7.36 um and the VDD straps at x = 10.96 um. The LEF obstructs M9 over the rest of the block, so the cluster grid must reach these straps from the Pad layer through V9.
 
-Status
-------
+.. list-table:: Grid inside the block
+   :header-rows: 1
 
-The routed database of run route-03 gives SIGNOFF PASS in both modes at the three corners, with +4.4 ps of setup slack at the slow corner and +4.5 ps of hold slack at the fast corner. Its timing ECO was restarted once after a fix to the ECO script, and an uninterrupted ``make signoff`` of the present commit has not been run yet. Hold inside the block has little margin, so the cluster's flat timing should be checked with the block's netlist and parasitics rather than with the timing models alone. The README lists the targets against the measured figures.
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - followpin rails
+     - 0.018
+     - 0.54
+   * - M5
+     - straps
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps
+     - 0.544
+     - 21.6
+   * - M8, M9
+     - mesh, power only
+     - 1.6
+     - 21.6
+
+Each line-buffer macro has its own grid, joined from its M4 supply pins to the M5 straps that cross it.
+
+.. list-table:: Power figures (route-03)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Conditions
+   * - Static IR drop
+     - 1.19% (8.3 mV), limit 3%
+     - sign-off, each line-buffer macro at 3 mW while accessed
+   * - Sustained power, whole block
+     - 53.9 mW, of which 26.4 mW in the line-buffer macros, 1.08 mW leakage and 4.03 mW clock
+     - sign-off, bench test ``workload``, TT, extracted parasitics
+   * - Standard cells at SS, sustained and idle
+     - 21.92 mW and 1.53 mW (6.98%)
+     - ``scripts/power/idle_power.sh``, bench tests ``workload`` and ``idle``, placement parasitics with the routed tree
+   * - Standard cells at TT, sustained and idle
+     - 27.02 mW and 1.21 mW (4.48%)
+     - as above
+
+The clock gates stop every data register group when no frame is running, so the idle power is mostly leakage and the clock tree up to the gates. The cluster's own IR drop adds to the block's, so the cluster grid must leave the block its share of the drop budget.
+
+Placement in the cluster
+------------------------
+
+Both engines must be placed in R0. The pin edges fix the orientation, because the streams arrive from fixed sides of the cluster. A mirrored copy moves the pins to other edges: MY swaps the west and east edges, MX swaps the north and south edges, and R180 does both.
+
+The block needs no halo of its own. Its core stands 2.16 um inside the die and its rows end in boundary cells, so cluster cells may be placed up to the die edge. Where the cluster keeps cells back from a pin span to reach the pins is its own choice.
+
+The block uses M1 to M7 for signals and M8 and M9 for its power mesh, and the LEF obstructs every layer from M1 to M9 over the whole block. No cluster signal may route over the block on M1 to M9, so cluster signals must be routed around it.
+
+Estimates
+---------
+
+The following figures rest on estimates rather than on a model of the silicon.
+
+* The line-buffer macro fakeram_256x64 has a typical-only timing view (218 ps clock to output at TT). The constraints give its cells twice the derate of the other cells (0.90 early and 1.10 late), so the slow and fast models are estimates on the line-buffer read and write paths.
+* The macro has an abstract layout, so the GDS holds no real bit cells in it, and DRC and LVS inside the macro are not checked.
+* Each macro draws 3 mW while accessed in the IR-drop analysis and the sign-off power. This figure is an estimate.
+* The idle and sustained standard-cell figures of ``scripts/power/idle_power.sh`` rest on placement parasitics, not on the extracted ones.
+
+Sign-off
+--------
+
+The routed database of run route-03 gives SIGNOFF PASS in both modes at the three corners, with +4.4 ps of setup slack at the slow corner and +4.5 ps of hold slack at the fast corner. Hold inside the block has little margin, so the cluster's flat timing should be checked with the block's netlist and parasitics rather than with the timing models alone. The README lists the targets against the measured figures.
