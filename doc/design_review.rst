@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who were given only the specification and the plan. They worked concrete cases through it and reported only the faults they could show. Findings R1 to R15 come from that review. Findings C1 to C5 come from a second reading of the plan, and their fixes are now part of Interface.
+The plan was reviewed before design work against the specification alone. Concrete cases were worked through it, and only the faults that a case could show were reported. Findings R1 to R15 come from that review. Findings C1 to C5 come from a second reading of the plan, and their fixes are part of Interface. The last column names the bench test (``+test=`` of the testbench), the check or the run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -15,100 +15,100 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R1 Outline too small
      - A 165 x 127 um outline at 52% leaves 5,279 um2 for cells beside the 5,618 um2 of macros, about 0.106 um2 per cell for 50,000 cells, while some 6,200 scan flip-flops alone take 2,250 um2. The strip between the macro rows was at 61% before taps, tree and repair.
      - serious
-     - Outline of about 175 x 135 um, sized from a per-unit area table after the first synthesis. The channel select moves beside the read network, and the strip is held near 50%.
-     - the placed run's per-unit area table and strip density
+     - Outline sized at 52% from the synthesized area and frozen with the RTL (core 191.97 x 149.04 um). The channel select moves beside the read network, and the strip is held near 50%.
+     - the per-unit table of route-03 (``scripts/unit_table.tcl``, Plan, Floorplan), the strip density of route-03 (``scripts/report/strip_density.tcl``) and the floorplan check (``scripts/checks/floorplan.tcl``) in ``make ci`` and on every routed run
    * - R2 Sample queue one credit short
      - A credit is out from issue in cycle 0 until it is usable again in cycle 5, so four credits give 40 cycles per pixel. A skid buffer behind a separate port flip-flop falls short in the same way.
      - serious
      - Six queue entries with a registered credit return. The skid entries are the port registers.
-     - the bench's workload run (``cycles_per_pixel`` at most 32) and the bench's frames run (``psum_ready`` held low for 1,500 cycles, then released)
+     - bench tests ``workload`` (``cycles_per_pixel`` at most 32) and ``frames`` (``psum_ready`` held low for 1,500 cycles, then released)
    * - R3 Registered ``psum_ready`` repeats a beat
      - With ``psum_valid`` and ``psum_data`` from flip-flops, a registered ready leaves the head in place for one cycle after a transfer, and the same beat is transferred again.
      - serious
      - ``psum_ready`` pops the head of the output queue directly.
-     - the bench's random runs (three seeds), which count exactly four beats per pixel in order under random ``psum_ready``
+     - bench test ``random`` with seeds 1, 2 and 3, which counts four beats per pixel in order under random ``psum_ready``
    * - R4 Bubble at the window advance
      - If the first step of pixel x+1 waits until the window holds that pixel, S1 is idle for one cycle per pixel and a pixel takes 33 cycles.
      - serious
      - That step issues in the cycle at whose end the window advances.
-     - the bench's workload run
+     - bench test ``workload``
    * - R5 Start during a running frame
      - Copying the configuration on a synchronized enable edge changes W under a running frame (deadlock or wrong sums), and ignoring the edge loses the frame.
      - serious
      - CTRL.START requests one frame, and SIZE is copied when the core takes the request. Writes to SIZE or CTRL while BUSY is 1 are refused with ``apb_pslverr``.
-     - the bench's frames run, which writes SIZE and START in mid-frame and checks the error, the unchanged frame and the frame after it
+     - bench test ``frames``, which writes SIZE and START in mid-frame and checks the error, the unchanged frame and the frame after it
    * - R6 Toggles under a reset of one domain
      - A core reset after an odd number of frames flips a done toggle and raises a false interrupt. An APB reset in mid-frame gives an immediate interrupt and a second one later. A core reset with the enable held starts a frame nobody requested.
      - serious
      - Four-phase request and acknowledge handshakes for start and done, with each side watching the other side's reset through a synchronizer. Interface gives the outcome in each phase.
-     - the bench's core_reset and apb_reset runs, with each reset alone in mid-frame after an odd and an even number of frames, checking the interrupt count and that no frame starts unrequested
+     - bench tests ``core_reset`` and ``apb_reset``, with each reset alone in mid-frame after an odd and an even number of frames, checking the interrupt count and that no frame starts unrequested
    * - R7 No frame marker on the streams
      - After a core reset alone, a weight or partial-sum partner that was in mid-pixel stays out of step, and every later sum uses the wrong weights.
      - serious
      - The four stream partners share ``core_rst_n`` in the cluster and restart at a frame boundary, as stated in Interface.
-     - the bench's core_reset run, whose stream drivers restart with the core reset, followed by a full frame checked against the model
+     - bench test ``core_reset``, whose stream drivers restart with the core reset, followed by a full frame checked against the model
    * - R8 Asynchronous reset blocks full scan
      - The only ASAP7 flip-flop with a clear is DFFASRHQNx1 and no scan flip-flop has one. Swapping drops the reset, and not swapping leaves the flip-flop out of scan.
      - serious
      - Control state is reset synchronously from ``dce_reset_sync``, which alone uses DFFASRHQNx1 and stays out of the chains. Outputs are forced low from its output.
-     - the sign-off equivalence check, the four-state reset simulation and the scan shift simulation
+     - the sign-off check ``equiv`` of route-03, the four-state simulation (``scripts/checks/four_state.sh``) of the RTL in ``make ci`` and of the routed netlist of route-03, and the scan shift simulation (``scripts/checks/scan_shift.sh``) of route-03 through all sixteen chains
    * - R9 Idle power at the slow corner
      - With worst-state leakage at SS and 100 C, LVT flip-flops and 16% to 32% SLVT leak 1.3 to 2.0 mW against 8 to 10 mW sustained, an idle ratio of 21% to 27%.
      - serious
      - The ratio is judged at SS and TT. RVT first for flip-flops, clock buffers and non-critical units, LVT only on the lerp, multiplier and column-sum cones, SLVT only where repair needs it, flavours recovered after routing, and the SRAM clock gated.
-     - the idle-power estimate at both corners, on the first placed netlist and on every routed run
+     - ``scripts/power/idle_power.sh`` on bench tests ``idle`` and ``workload`` at SS and TT, in runs power-01 (placed), power-02 (route-01) and route-03 (6.98% at SS, 4.48% at TT), and the SLVT share of route-03 (``scripts/checks/vt_share.tcl``, 1.19%)
    * - R10 ``COLUMNS`` other than 4
      - ``psum_data`` is four INT32 lanes, but 32 x ``COLUMNS`` gives 96 or 160 bits and sums for output channels that do not exist.
      - serious
      - The partial-sum beat stays four INT32 lanes for every ``COLUMNS`` and other counts are repacked. Five columns give no throughput gain.
-     - the COLUMNS lint at 3 and 5, and the model and bench at 4
+     - the ``COLUMNS`` lint at 3 and 5 (``scripts/lint_columns.sh`` in ``make ci``), and every bench test against the reference model at 4
    * - R11 BUSY reads 0 after the start write
      - A STATUS read in the transfer after the start write returns BUSY = 0, because BUSY waited for the core.
      - minor
      - BUSY is set on ``apb_clk`` by the start write.
-     - the bench's frames run, reading STATUS in the transfer after the start
+     - bench test ``frames``, reading STATUS in the transfer after the start
    * - R12 Stale columns at a row start when W < 4
      - Columns beyond W-1 loaded at a row start keep data from the previous row or frame.
      - minor
      - Zeros are loaded beyond W-1 at the row start as well as at each advance.
-     - the bench's edges run with W = 1, 2 and 3 on data that differs from the previous frame
+     - bench test ``edges`` with W = 1, 2 and 3 on data that differs from the previous frame
    * - R13 Wrong last-rows rule
      - The plan said output rows from H-4 on need no further input, but row H-4 still needs row H-1.
      - minor
      - Output rows from H-3 on need no further input.
-     - the bench's edges run with H = 4 and the last feature row delayed
+     - bench test ``edges`` with H = 4 and 5 and the last feature row held back
    * - R14 Unstated stream ordering
      - A source that sends a whole frame of features before the offsets, or the reverse, deadlocks.
      - minor
      - Interface states the bound, and the two west streams are driven independently.
-     - the bench's skew run at the largest skew that the bound allows
+     - bench test ``skew`` at the largest skew that the bound allows
    * - R15 Column sum and output queue in one stage
      - The ten-operand sum with a 32-bit adder takes about 670 ps, and a 100 um wire to an output queue at the east edge brings the stage to about 780 ps.
      - minor
      - The queue loads from the accumulator one cycle later and is placed beside the columns. A 22-bit adder sign-extended to INT32 is exact.
-     - the placed run's timing at the slow corner
+     - setup at the slow corner in the sign-off of route-03 (+4.4 ps), whose worst paths are on the horizontal lerps, not on the column sum or the output queue
    * - C1 APB reset in mid-frame
      - The done of the frame running at the APB reset is taken as the done of the next frame.
      - serious
      - The core marks the running frame when it sees the APB reset, so its done is never sent, and withdraws a done request already raised. A later start waits until that frame ends.
-     - the bench's apb_reset run, with an APB reset in mid-frame, then start B, and B's done reported only when B ends
+     - bench test ``apb_reset``, with an APB reset in mid-frame, then start B, and B's done reported only when B ends, and with APB resets of six widths while a done is in flight
    * - C2 Core reset after the start handshake
      - A core reset after the core has taken the start leaves BUSY set forever.
      - serious
      - The APB side clears BUSY and a start not yet taken when it sees the core reset, without an interrupt.
-     - the bench's core_reset run, with a core reset after the start handshake is complete, then a new start accepted
+     - bench test ``core_reset``, with a core reset after the start handshake is complete, then a new start accepted
    * - C3 Short core reset pulse
      - A core reset pulse shorter than an ``apb_clk`` period can be missed by the APB side.
      - serious
      - The core reset is captured on the APB side by a reset synchronizer on ``apb_clk`` followed by a synchronizer, which holds any pulse until ``apb_clk`` samples it.
-     - the bench's core_reset run with a 1 ns core reset pulse
+     - bench test ``core_reset`` with a 1 ns core reset pulse
    * - C4 Start just after a core reset
      - A start written just after a core reset ends, while the APB side still sees the core in reset, is accepted and then cancelled with that reset.
      - serious
      - A start written while the APB side sees the core in reset is held with BUSY set and sent when that clears. Only requests older than the reset are cancelled.
-     - the bench's core_reset run, writing CTRL.START while STATUS.CORE_RESET is 1
+     - bench test ``core_reset``, writing CTRL.START while STATUS.CORE_RESET is 1
    * - C5 Frame done undefined
      - The plan did not say when a frame ends, so BUSY could clear while the last partial-sum beat is still held by ``psum_ready``.
      - minor
      - A frame ends in the cycle in which its last partial-sum beat is transferred.
-     - the bench's frames run, holding the last beat with ``psum_ready`` low and checking that BUSY stays 1 until it is taken
+     - bench test ``frames``, holding the last beat with ``psum_ready`` low and checking that BUSY stays 1 until it is taken
