@@ -316,4 +316,4 @@ Outcome in each handshake phase
 Test mode
 ---------
 
-In functional mode ``scan_en`` and ``scan_in`` must be held at 0. With ``scan_en`` at 1 both clocks run at 10 ns and each of the sixteen chains shifts one bit per cycle from ``scan_in[n]`` to ``scan_out[n]``. Fifteen chains hold ``core_clk`` flip-flops and one holds ``apb_clk`` flip-flops. The scan flip-flops have an inverting output, so a chain with an odd number of flip-flops returns its pattern inverted. The reset synchronizers and the first stages of the other synchronizers are not in any chain. Each ``scan_out`` is the AND of its chain's last flip-flop and ``scan_en``, so it is 0 in functional mode as in the RTL, where it is tied low.
+In functional mode ``scan_en`` and ``scan_in`` must be held at 0. With ``scan_en`` at 1 both clocks run at 10 ns and each of the sixteen chains shifts one bit per cycle from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 hold ``core_clk`` flip-flops and chain 15 holds ``apb_clk`` flip-flops. The length of each chain is fixed by the layout, and Integration (Scan) gives it for the delivered database. The scan flip-flops have an inverting output, so a chain with an odd number of flip-flops returns its pattern inverted. The reset synchronizers and the first stages of the other synchronizers are not in any chain. Each ``scan_out`` is the AND of its chain's last flip-flop and ``scan_en``, so it is 0 in functional mode as in the RTL, where it is tied low.
