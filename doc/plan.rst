@@ -197,7 +197,7 @@ The block has full scan on 16 chains, 15 of ``core_clk`` flip-flops and one of `
 Floorplan
 ---------
 
-The planned size is about 70,500 standard cells after synthesis (70,502 in route-03) and about 74,000 after placement, the clock tree and repair. The first estimate of 50,000 cells was made from flip-flop counts at 0.10 um2 for each logic cell and fell short mainly in the interpolators (about 680 cells a lerp in route-03) and the MAC columns. The table gives the placed design by unit in the final database of route-03 and is printed by ``scripts/unit_table.tcl``. Clock gates and tie cells are counted apart from the units that hold them, repair buffers placed inside a unit count with it, and fillers and the eight macros are left out.
+The planned size is about 70,500 standard cells after synthesis (70,502 in route-03) and about 74,000 after placement, the clock tree and repair. The first estimate of 50,000 cells was made from flip-flop counts and an average of 0.10 um2 for each logic cell, and it fell short mainly in the interpolators (about 680 cells a lerp in route-03) and the MAC columns. The table gives the placed design by unit in the final database of route-03 and is printed by ``scripts/unit_table.tcl``. Clock gates and tie cells are counted apart from the units that hold them, repair buffers placed inside a unit count with it, and fillers and the eight macros are left out.
 
 .. list-table::
    :header-rows: 1
