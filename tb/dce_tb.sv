@@ -958,6 +958,37 @@ module dce_tb;
     apb_check(IRQ_STATUS);
   endtask
 
+  // A frame is started, but every input stream stays empty, so the core waits
+  // with its readies high for as long as the idle test runs. A core reset then
+  // aborts the frame, which clears BUSY without DONE.
+
+  task automatic test_idle_started();
+    load_cases("workload");
+    apb_write(IRQ_ENABLE, 32'h1);
+    feat_limit = 0;
+    offs_limit = 0;
+    wgt_limit = 0;
+    start(0, 1);
+    $display("FIGURE steady_from_ns %0.1f", $realtime);
+    repeat (3000) begin
+      @(posedge core_clk);
+      if (psum_valid)
+        fail("psum_valid high in a frame without input");
+    end
+    $display("FIGURE steady_to_ns %0.1f", $realtime);
+    if (!core_took_start)
+      fail("no stream ready after the start");
+    apb_check(STATUS);
+    apb_check(IRQ_STATUS);
+
+    core_reset_pulse(10.0);
+    feat_limit = -1;
+    offs_limit = -1;
+    wgt_limit = -1;
+    wait_idle();
+    apb_check(IRQ_STATUS);
+  endtask
+
   task automatic test_random(int seed);
     load_cases($sformatf("random%0d", (seed - 1) % 3 + 1));
     scramble = 1;
@@ -1405,7 +1436,7 @@ module dce_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9e37_79b9 ^ seed;
-    if (!(test inside {"workload", "idle", "random", "edges", "frames", "core_reset", "apb_reset", "registers", "skew"}))
+    if (!(test inside {"workload", "idle", "idle_started", "random", "edges", "frames", "core_reset", "apb_reset", "registers", "skew"}))
       fail("unknown test");
 
     fork
@@ -1443,6 +1474,14 @@ module dce_tb;
     wait (go);
     if (test == "idle") begin
       test_idle();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (test == "idle_started") begin
+      test_idle_started();
       conclude();
     end
   end
