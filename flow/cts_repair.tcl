@@ -180,12 +180,20 @@ foreach net [$block getNets] {
 }
 puts "cts_repair: $moved_leaves leaf buffers moved to the middle of their registers"
 
-# gated branches balanced to the register mean
+# gated branches balanced by the slack of their paths
 # The tree builder balances each gate's branch on its own, so in route-02 the branch
 # means lay from 60 ps before to 53 ps after the register mean at the slow corner, and
-# a scan chain's first flip-flop on an early branch broke the port skew limit. A late
-# gate moves up its own path towards the root, and an early gate gets buffers ahead of
-# its clock pin, until its branch lies within 15 ps of the mean.
+# a scan chain's first flip-flop on an early branch broke the port skew limit. Each
+# branch is aimed at the register mean, shifted by half the difference between the
+# worst setup slack of the paths that it launches and of those that it captures, at
+# most 15 ps either way. In route-03 the bilinear s2 fraction branch launched the worst
+# paths of the block (+4.4 ps) into a capture branch whose own launches had 44 ps, and
+# both sat at the mean. A branch moves later only as far as the hold slack of what it
+# captures allows, and earlier only as far as that of what it launches. Branches with
+# port registers keep the mean, for the port budgets. A late gate moves up its own path
+# towards the root, and an early gate gets buffers ahead of its clock pin, while that
+# brings it closer to its aim: within 15 ps of the mean, or within 7.5 ps of an aim
+# that slack sets.
 proc branch_gate {inst} {
     set net [[$inst findITerm CLK] getNet]
     while {1} {
@@ -200,9 +208,31 @@ proc branch_gate {inst} {
         set net [[$cell findITerm A] getNet]
     }
 }
+proc pin_slack {pin property} {
+    set value [get_property $pin $property]
+    if {$value eq "" || ![string is double $value]} {
+        return 1.0
+    }
+    return [expr {1e-12 * $value}]
+}
 
 estimate_parasitics -placement
+sta::worst_slack_cmd max
+set port_registers [dict create]
+set stream_ports [get_ports -regexp {feat_.*|offs_.*|wgt_.*|psum_.*|apb_p.*}]
+foreach path_end [find_timing_paths -from $stream_ports -group_path_count 100000 -endpoint_path_count 1] {
+    dict set port_registers [get_full_name [[get_property $path_end endpoint] instance]] 1
+}
+foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 8 -unique_paths_to_endpoint] {
+    set start [get_property $path_end startpoint]
+    if {[$start instance] ne "NULL" && [$start instance] ne ""} {
+        dict set port_registers [get_full_name [$start instance]] 1
+    }
+}
+puts "cts_repair: [dict size $port_registers] port registers"
+
 set branches [dict create]
+set branch_slack [dict create]
 set register_times {}
 dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
     set inst [sta::sta_to_db_inst [$pin instance]]
@@ -212,26 +242,62 @@ dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
     set time [dict get $corners slow]
     lappend register_times $time
     set branch_head [branch_gate $inst]
-    if {$branch_head ne ""} {
-        dict lappend branches [$branch_head getName] $time
+    if {$branch_head eq ""} {
+        continue
     }
+    set name [$branch_head getName]
+    dict lappend branches $name $time
+    if {![dict exists $branch_slack $name]} {
+        dict set branch_slack $name {1.0 1.0 1.0 1.0 0}
+    }
+    lassign [dict get $branch_slack $name] launch capture launch_hold capture_hold ports
+    set register [get_full_name [$pin instance]]
+    foreach term [$inst getITerms] {
+        set mterm [[$term getMTerm] getName]
+        if {[$term getNet] eq "NULL"} {
+            continue
+        }
+        set sta_pin [sta::find_pin "$register/$mterm"]
+        if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+            continue
+        }
+        if {[$term isOutputSignal]} {
+            set launch [expr {min($launch, [pin_slack $sta_pin slack_max])}]
+            set launch_hold [expr {min($launch_hold, [pin_slack $sta_pin slack_min])}]
+        } elseif {$mterm eq "D"} {
+            set capture [expr {min($capture, [pin_slack $sta_pin slack_max])}]
+            set capture_hold [expr {min($capture_hold, [pin_slack $sta_pin slack_min])}]
+        }
+    }
+    if {[dict exists $port_registers $register]} {
+        set ports 1
+    }
+    dict set branch_slack $name [list $launch $capture $launch_hold $capture_hold $ports]
 }
 set register_mean [mean $register_times]
-set balance_limit 15e-12
+set skew_limit 15e-12
+set hold_margin 10e-12
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set delay_count 0
 
 dict for {name times} $branches {
+    lassign [dict get $branch_slack $name] launch capture launch_hold capture_hold ports
+    set aim 0.0
+    if {!$ports && $launch < 1.0 && $capture < 1.0} {
+        set aim [expr {max(-$skew_limit, min($skew_limit, ($launch - $capture) / 2))}]
+        if {$aim > 0} {
+            set aim [expr {max(0.0, min($aim, $capture_hold - $hold_margin))}]
+        } else {
+            set aim [expr {min(0.0, max($aim, $hold_margin - $launch_hold))}]
+        }
+    }
     set branch_gate_inst [$block findInst $name]
     set clock_pin [$branch_gate_inst findITerm CLK]
     set clock_pin_name "$name/CLK"
-    set offset [expr {[mean $times] - $register_mean}]
-    if {abs($offset) <= $balance_limit} {
-        continue
-    }
+    set offset [expr {[mean $times] - $register_mean - $aim}]
+    set tolerance [expr {$aim == 0.0 ? 15e-12 : 7.5e-12}]
     set before $offset
-
-    if {$offset > 0} {
+    if {$offset > $tolerance} {
         set here [slow_arrival $clock_pin_name]
         set best [$clock_pin getNet]
         set best_offset $offset
@@ -267,29 +333,37 @@ dict for {name times} $branches {
             estimate_parasitics -placement
             set offset [expr {$offset + [slow_arrival $clock_pin_name] - $here}]
         }
-    } else {
-        while {$offset < -$balance_limit && $delay_count < 200} {
-            set here [slow_arrival $clock_pin_name]
-            set buffer [odb::dbInst_create $block $delay_master "clock_balance_buffer_$delay_count"]
-            set delayed [odb::dbNet_create $block "clock_balance_$delay_count"]
-            $delayed setSigType CLOCK
-            set source_net [$clock_pin getNet]
-            $clock_pin disconnect
-            [$buffer findITerm A] connect $source_net
-            [$buffer findITerm Y] connect $delayed
-            $clock_pin connect $delayed
-            $buffer setLocation {*}[$branch_gate_inst getLocation]
-            $buffer setPlacementStatus PLACED
-            incr delay_count
-            estimate_parasitics -placement
-            set added [expr {[slow_arrival $clock_pin_name] - $here}]
-            set offset [expr {$offset + $added}]
-            if {$offset + $added > $balance_limit} {
-                break
-            }
-        }
     }
-    puts [format "cts_repair: %s branch %+.1f ps from the register mean, now %+.1f" $name [expr {1e12 * $before}] [expr {1e12 * $offset}]]
+    while {$offset < -$tolerance && $delay_count < 200} {
+        set here [slow_arrival $clock_pin_name]
+        set buffer [odb::dbInst_create $block $delay_master "clock_balance_buffer_$delay_count"]
+        set delayed [odb::dbNet_create $block "clock_balance_$delay_count"]
+        $delayed setSigType CLOCK
+        set source_net [$clock_pin getNet]
+        $clock_pin disconnect
+        [$buffer findITerm A] connect $source_net
+        [$buffer findITerm Y] connect $delayed
+        $clock_pin connect $delayed
+        $buffer setLocation {*}[$branch_gate_inst getLocation]
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set added [expr {[slow_arrival $clock_pin_name] - $here}]
+
+        # a buffer that overshoots further than the branch was early comes out again
+        if {abs($offset + $added) >= abs($offset)} {
+            $clock_pin disconnect
+            $clock_pin connect $source_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $delayed
+            estimate_parasitics -placement
+            break
+        }
+        incr delay_count
+        set offset [expr {$offset + $added}]
+    }
+    puts [format "cts_repair: %s launch %+.1f capture %+.1f hold %+.1f %+.1f ps, aim %+.1f, branch %+.1f from its aim, now %+.1f" \
+        $name [expr {1e12 * $launch}] [expr {1e12 * $capture}] [expr {1e12 * $launch_hold}] [expr {1e12 * $capture_hold}] \
+        [expr {1e12 * $aim}] [expr {1e12 * $before}] [expr {1e12 * $offset}]]
 }
 puts "cts_repair: $delay_count clock balance buffers"
 

@@ -81,8 +81,11 @@ puts "eco: $changed cells added or changed, [dict size $touched] nets to route"
 
 global_route -end_incremental
 
-# The router can stop with DRT-1231 on a pin beside a new cell whose net was not
-# touched. That net loses its wires too, and the routing starts again.
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not touch. In
+# route-03 the pin kept its stored access point, its net's guides reached it, and no
+# changed cell stood within 5.9 um, so nothing in the ECO placement causes it. That
+# net loses its wires too, and the routing starts again. Every pass re-routes the
+# whole block from its guides, so the retry costs one more detailed route.
 proc route_changes {} {
     set block [ord::get_db_block]
     for {set round 1} {$round <= 5} {incr round} {
