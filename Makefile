@@ -97,20 +97,32 @@ signoff: eco
 # hand-off views of the final database: the timing model at each corner in a session
 # of its own, the layout abstract, standalone constraints by mode, and the GDS,
 # netlist and parasitics as the flow wrote them
-VIEWS = VIEWS_DB=$(FINAL)/6_final.odb VIEWS_SPEF=$(FINAL)/6_final.spef VIEWS_DIR=$(CURDIR)/build/views
+VIEWS_FINAL ?= $(FINAL)
+VIEWS_DIR ?= build/views
+VIEWS = VIEWS_DB=$(VIEWS_FINAL)/6_final.odb VIEWS_SPEF=$(VIEWS_FINAL)/6_final.spef VIEWS_DIR=$(abspath $(VIEWS_DIR))
 
 views:
-	test -f $(FINAL)/6_final.odb
+	test -f $(VIEWS_FINAL)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow $(VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast $(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/constraints.tcl RUN_LOG_NAME_STEM=views_func CORNERS=slow VIEWS_MODE=func $(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/constraints.tcl RUN_LOG_NAME_STEM=views_shift CORNERS=slow VIEWS_MODE=shift $(VIEWS)
-	cp $(FINAL)/6_final.gds build/views/dce.gds
-	cp $(FINAL)/6_final.v build/views/dce.v
-	cp $(FINAL)/6_final.spef build/views/dce.spef
-	ls -l build/views
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/constraints.tcl RUN_LOG_NAME_STEM=views_func CORNERS='slow fast' VIEWS_MODE=func $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/constraints.tcl RUN_LOG_NAME_STEM=views_shift CORNERS='slow fast' VIEWS_MODE=shift $(VIEWS)
+	cp $(VIEWS_FINAL)/6_final.gds $(VIEWS_DIR)/dce.gds
+	cp $(VIEWS_FINAL)/6_final.v $(VIEWS_DIR)/dce.v
+	cp $(VIEWS_FINAL)/6_final.spef $(VIEWS_DIR)/dce.spef
+	ls -l $(VIEWS_DIR)
 
 .PHONY: views
+
+# read-back of the views as the integration team reads them, stopping at the first
+# disagreement
+VIEWS_CHECK_DIR ?= build/views-check
+VIEWS_DIE ?= 196.29 153.36
+
+views-check:
+	FLOW_HOME=$(FLOW_HOME) scripts/views/check.sh $(VIEWS_DIR) $(VIEWS_CHECK_DIR) '$(VIEWS_DIE)'
+
+.PHONY: views-check
 
 # timing ECO on the routed database, as a flow variant of its own: repair on the
 # extracted parasitics, incremental routing, then the flow's final report and GDS

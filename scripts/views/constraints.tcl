@@ -1,6 +1,8 @@
 # standalone constraints of one mode for the hand-off. The port budgets count from the
 # register nearest the mean clock arrival, which the mode's file finds on the routed
-# tree, so that register is written into a copy of the file by name.
+# tree, so that register is written into a copy of the file by name. The choice
+# depends on the corners loaded, so the session loads every corner that the copy
+# is timed at.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set mode $::env(VIEWS_MODE)
@@ -8,7 +10,9 @@ set out $::env(VIEWS_DIR)
 file mkdir $out
 
 read_db $::env(VIEWS_DB)
-read_spef $::env(VIEWS_SPEF)
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(VIEWS_SPEF)
+}
 set ::clock_tree_built 1
 set source_file $::env(DCE_ROOT)/constraints/dce_$mode.sdc
 source $source_file

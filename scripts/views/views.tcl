@@ -23,6 +23,36 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name dce_$corner -cell_name dce $out/dce_$corner.lib
+
+# write_timing_model gives the supply ports of the block as plain inputs, which the
+# netlist lacks and a top level would leave floating, so they become pg_pin groups
+set channel [open $out/dce_$corner.lib]
+set text [read $channel]
+close $channel
+if {![regexp {\n  nom_voltage\s*:\s*([0-9.]+);\n} $text -> voltage]} {
+    error "views: dce_$corner.lib has no nom_voltage"
+}
+set maps ""
+foreach term [[ord::get_db_block] getBTerms] {
+    switch [$term getSigType] {
+        POWER { set type primary_power }
+        GROUND { set type primary_ground }
+        default { continue }
+    }
+    set name [$term getName]
+    set level [expr {$type eq "primary_power" ? $voltage : 0}]
+    append maps "  voltage_map($name, $level);\n"
+    set plain "    pin(\"$name\") {\n      direction : input;\n      capacitance : 0.0000;\n    }\n"
+    set supply "    pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $type;\n    }\n"
+    if {[string first $plain $text] < 0} {
+        error "views: dce_$corner.lib has no plain pin $name"
+    }
+    set text [string map [list $plain $supply] $text]
+}
+regsub {\n  nom_voltage[^\n]*\n} $text "&$maps" text
+set channel [open $out/dce_$corner.lib w]
+puts -nonewline $channel $text
+close $channel
 puts "views: $out/dce_$corner.lib"
 
 # the layout abstract does not depend on the corner, so the slow session writes it
