@@ -79,9 +79,9 @@ ci:
 
 .PHONY: check-floorplan idle-power ci
 
-# the whole level from a clean checkout: flow to GDS, the sign-off command, and the
-# checks of our own on the final database. Every step runs, and the target fails
-# if any of them failed.
+# the whole level from a clean checkout: flow to GDS, the sign-off command, the
+# checks of our own on the final database, and the hand-off views read back. Every
+# step runs, and the target fails if any of them failed.
 signoff: eco
 	status=0; \
 	signoff run signoff/dce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dce || status=1; \
@@ -89,7 +89,9 @@ signoff: eco
 	scripts/checks/scan_shift.sh $(FINAL)/6_final.odb || status=1; \
 	DATABASE=$(FINAL)/6_final.odb openroad -exit -no_init scripts/checks/vt_share.tcl || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL)/6_final.odb || status=1; \
-	THREADS=8 scripts/power/idle_power.sh $(FINAL)/6_final.odb build/power/final || status=1; \
+	PARASITICS=extracted THREADS=8 scripts/power/idle_power.sh $(FINAL)/6_final.odb build/power/final || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
 .PHONY: signoff

@@ -58,6 +58,11 @@ export DCE_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
 
+# Repair stopped at zero setup slack on estimated parasitics, and route-03 came out of
+# extraction with +4.4 ps at SS, so the margin rested on the extraction. Repair now
+# aims 20 ps above the limit at every stage.
+export SETUP_SLACK_MARGIN = 20
+
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(DCE_ROOT)/flow/grt_report.tcl
 
