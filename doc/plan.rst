@@ -116,6 +116,8 @@ Every path inside ``core_clk`` is a single-cycle path. No multicycle or false pa
    * - Logic and wire in one stage
      - about 725 (745 with an LVT launching flip-flop)
 
+The derate row is the one that the routed design spends most of. In route-03 the worst path at the slow corner ran from the s2 fraction registers to the horizontal lerp registers, whose branches arrive within 5 ps of each other but share the tree only up to its first root buffer, about 100 ps of the 400 ps insertion. The 5% derate on the remaining 300 ps of each side, with the three latency-balancing buffers that the tree builder put ahead of the s2 fraction gate, cost about 30 ps, and that path kept +4.4 ps after extraction. Repair therefore aims 20 ps above the setup limit at every stage of the flow, so that the margin does not rest on the difference between estimated and extracted parasitics.
+
 Two paths are one cycle by architecture and are closed by placement, not by extra stages.
 
 * S1 runs from the registered channel index and tap integer offsets, through the channel select and the port select, into the neighbour registers. The channel index register is replicated with one copy for each window row, and each port's select register is placed beside its multiplexer to keep the select fanout short.
@@ -176,7 +178,7 @@ Port delays count from the mean clock arrival at the port registers, and the tre
 Clocks and resets
 -----------------
 
-``core_clk`` and ``apb_clk`` enter on the south edge and each has one tree. Clock gating is written in the RTL through ``dce_clock_gate``, whose test enable is ``scan_en``. Every data register group has its own gate: the window (advance or clear), the neighbour, lerp and sample registers (stage valid), the sample queue and skid entries (write), the operand, product and accumulator registers (stage valid), and the offset and partial-sum registers. Enables come from flip-flops. Only valid bits, counters, credits, state machines and synchronizers run ungated. Gates are placed at the head of their branches, and at idle the tree toggles only up to the gates. The SRAM clock pins hang on the register tree behind their own gate rather than on a separate tree. The tree builder balances each gated branch on its own, so after the tree is built every branch whose mean arrival at the slow corner lies more than 15 ps from the register mean is corrected: a late gate moves up its own path towards the root, and an early gate gets buffers ahead of its clock pin. Leaf buffers that stand more than 10 um from the middle of their registers are moved there, because the leaf wires on the lower layers are resistive and the clock-pin slew limit at the typical corner is 60 ps.
+``core_clk`` and ``apb_clk`` enter on the south edge and each has one tree. Clock gating is written in the RTL through ``dce_clock_gate``, whose test enable is ``scan_en``. Every data register group has its own gate: the window (advance or clear), the neighbour, lerp and sample registers (stage valid), the sample queue and skid entries (write), the operand, product and accumulator registers (stage valid), and the offset and partial-sum registers. Enables come from flip-flops. Only valid bits, counters, credits, state machines and synchronizers run ungated. Gates are placed at the head of their branches, and at idle the tree toggles only up to the gates. The SRAM clock pins hang on the register tree behind their own gate rather than on a separate tree. The tree builder balances each gated branch on its own, so after the tree is built every branch is aimed at the register mean at the slow corner, shifted by half the difference between the worst setup slack of the paths that it launches and of those that it captures. The shift is at most 15 ps, and it goes only as far as the hold slack of the paths that it shortens allows. Branches with port registers keep the mean, because the port budgets count from it. A branch more than 15 ps from its aim (7.5 ps where slack sets the aim) is corrected: a late gate moves up its own path towards the root, and an early gate gets buffers ahead of its clock pin while each brings it closer. Leaf buffers that stand more than 10 um from the middle of their registers are moved there, because the leaf wires on the lower layers are resistive and the clock-pin slew limit at the typical corner is 60 ps.
 
 Configuration and control live on ``apb_clk``. A start and a frame done each cross as a four-phase request and acknowledge handshake through ``dce_sync``, not as a toggle or an edge. The core copies SIZE into its own registers when it takes the start request, and SIZE cannot change while BUSY is 1, so that copy is qualified by the handshake. A frame is done in the cycle in which its last partial-sum beat is transferred. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period, with ``set_false_path -hold``.
 
