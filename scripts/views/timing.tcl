@@ -178,8 +178,8 @@ proc budget_constraints {derate} {
     set_clock_uncertainty -hold 8 [all_clocks]
     set_propagated_clock [all_clocks]
 
-    # the timing model carries the derated delays of the flat netlist, so only the
-    # flat netlist is derated
+    # the integrator sets no derate on the dce cell, so the model is timed as it is
+    # written and only the flat netlist is derated
     if {$derate} {
         set_timing_derate -early 0.95 -cell_delay
         set_timing_derate -late 1.05 -cell_delay

@@ -14,14 +14,19 @@ read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
 
-# write_timing_model counts the clock port's driving cell into every arc, so the
-# functional constraints are read without their drivers
+# write_timing_model counts the clock port's driving cell into every arc, and it
+# counts an output's load twice, once in the arrival and again in the table over
+# load, so the functional constraints are read without drivers and loads
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
+rename set_load {}
+proc set_load {args} {}
 source $::env(DCE_ROOT)/constraints/dce_func.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# write_timing_model leaves out the derates of the constraints, so the models carry
+# nominal delays
 write_timing_model -library_name dce_$corner -cell_name dce $out/dce_$corner.lib
 
 # write_timing_model gives the supply ports of the block as plain inputs, which the
