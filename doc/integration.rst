@@ -31,7 +31,28 @@ Views
      - ``dce_func.sdc``, ``dce_shift.sdc``
      - the functional and scan-shift constraints of the block, standalone
 
-``make views`` writes them to ``build/views/`` from the final database. Each timing model is written in an OpenROAD session that has only its own corner loaded, because with both corners loaded the fast model takes the slow clock-to-output delays and hides hold misses at the top level. The models are written with propagated clocks, so every arc includes the clock insertion inside the block. They are written without the port driving cells of the block constraints, since ``write_timing_model`` would otherwise add the clock port driver to every arc.
+``make views`` writes them to ``build/views/`` from the final database. Each timing model is written in an OpenROAD session that has only its own corner loaded, because with both corners loaded the fast model takes the slow clock-to-output delays and hides hold misses at the top level. The models are written with propagated clocks, so every arc includes the clock insertion inside the block. They are written without the port driving cells and output loads of the block constraints, since ``write_timing_model`` would otherwise add the clock port driver to every arc and count the output load twice.
+
+The models carry nominal delays, because ``write_timing_model`` leaves out the 0.95 and 1.05 derates of the constraints, and each output has a single clock-to-output table per edge, taken from its longest path. The integrator sets no derate on the ``dce`` cell, since a derate on the cell cannot correct a setup or hold arc, whose data and clock delays take opposite derates. The models are therefore optimistic at the ports by the amounts below (route-03), and the cluster must time the block's ports on the flat netlist with ``dce.spef``. The models serve for planning only.
+
+.. list-table:: Largest model slack minus flat-netlist slack at the ports (route-03)
+   :header-rows: 1
+
+   * - Check
+     - SS (ps)
+     - FF (ps)
+   * - input setup
+     - +35.6
+     - +19.4
+   * - input hold
+     - +30.4
+     - +16.8
+   * - output setup
+     - +36.8
+     - +20.9
+   * - output hold
+     - +155.6
+     - +79.2
 
 The port budgets of the constraints count from the register nearest the mean clock arrival of its clock. The standalone SDC of each mode names that register, which the project's own SDC finds on the routed tree. In route-03 these are the following clock pins.
 
