@@ -72,7 +72,7 @@ After the fix every difference is optimistic and follows from the two causes tha
 
    views-check: FAIL dce_slow.lib against the flat netlist ss port slacks, largest difference 155.61 ps (hold apb_irq, 298.77 ps against 143.16 ps), more than 5.0 ps
 
-The FF figures come from the model step run on its own against the flat results of views-01, which used the same ``dce.v``, ``dce.spef`` and ``dce_func.sdc``:
+The check stops there, so the FF model step was run on its own against the flat results of this run, which agree with those of views-01 to the last digit:
 
 .. code-block:: text
 
