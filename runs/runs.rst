@@ -74,6 +74,36 @@ Every run uses ``core_clk`` at 943 ps. Setup figures are at the slow corner (SS,
      - 0 (router), 0 (sign-off deck beyond stock markers)
      - 9,639 (73,829 cells)
 
+   * - tree-01
+     - ``68b7873`` on the placement of route-03
+     - clock tree and global route (branch aims)
+     - 0.0 (global route, after repair)
+     - 0
+     - +22.1 (global route, SS)
+     - 0 (global route)
+     - not run
+     - 9,630 (73,757 cells)
+
+   * - tree-02
+     - ``68b7873`` with ``SETUP_SLACK_MARGIN = 20``, from synthesis
+     - clock tree and global route (branch aims, repair margin)
+     - +20.0 (global route, after repair)
+     - 0
+     - +12.9 (global route, SS)
+     - 0 (global route)
+     - not run
+     - 9,631 (73,700 cells)
+
+   * - eco-01
+     - ``68b7873`` (ECO script of ``6d5aa7d``) on the routed database of route-03
+     - timing ECO up to the retry of detailed routing
+     - +5.6 (extracted, before repair)
+     - 0
+     - +3.1 (extracted, before repair)
+     - not run
+     - DRT-1231 reproduced
+     - not recorded
+
 Records
 -------
 
@@ -88,3 +118,8 @@ Records
    power_02
    route_02
    route_03
+   power_03
+   views_01
+   views_02
+   eco_01
+   tree_01
