@@ -32,7 +32,11 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper -setup_margin 5
+
+# Repair works on extracted parasitics here, so a hold margin of 4 ps is enough. With
+# the flow's 10 ps, route-04 put 240 hold buffers into the ECO, 163 of them at the
+# west pins, and detailed routing kept 256 shorts and spacing errors there.
+repair_timing_helper -setup_margin 5 -hold_margin 4
 
 # only new and changed cells may move in legalization
 set unchanged {}
@@ -44,7 +48,19 @@ foreach inst [$block getInsts] {
         lappend unchanged $inst
     }
 }
+# new cells keep 4 um from the core edges, where the pin wires run
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set band [expr {4 * $dbu}]
+set edge_blockages [list \
+    [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {[$core xMin] + $band}] [$core yMax]] \
+    [odb::dbBlockage_create $block [expr {[$core xMax] - $band}] [$core yMin] [$core xMax] [$core yMax]] \
+    [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $band}]] \
+    [odb::dbBlockage_create $block [$core xMin] [expr {[$core yMax] - $band}] [$core xMax] [$core yMax]]]
 detailed_placement
+foreach blockage $edge_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 foreach inst $unchanged {
     $inst setPlacementStatus PLACED
 }
@@ -71,15 +87,22 @@ foreach net [$block getNets] {
         dict set touched [$net getName] $net
     }
 }
-dict for {name net} $touched {
+puts "eco: $changed cells added or changed, [dict size $touched] nets to route again globally"
+
+# Every signal net loses its wires, and detailed routing starts from the guides as in
+# the main flow. The router re-routes the whole block in any case, and with the old
+# wires in place it stopped with DRT-1231 on unchanged scan-enable pins (route-03,
+# route-04), in route-04 twice on the same pin after its net had been cleared.
+global_route -end_incremental
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: $changed cells added or changed, [dict size $touched] nets to route"
-
-global_route -end_incremental
 
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not touch. In
 # route-03 the pin kept its stored access point, its net's guides reached it, and no
