@@ -56,7 +56,7 @@ The plan was reviewed before design work against the specification alone. Concre
      - With worst-state leakage at SS and 100 C, LVT flip-flops and 16% to 32% SLVT leak 1.3 to 2.0 mW against 8 to 10 mW sustained, an idle ratio of 21% to 27%.
      - serious
      - The ratio is judged at SS and TT. RVT first for flip-flops, clock buffers and non-critical units, LVT only on the lerp, multiplier and column-sum cones, SLVT only where repair needs it, flavours recovered after routing, and the SRAM clock gated.
-     - ``scripts/power/idle_power.sh`` on bench tests ``idle`` and ``workload`` at SS and TT, in runs power-01 (placed), power-02 (route-01) and route-03 (6.98% at SS, 4.48% at TT), and the SLVT share of route-03 (``scripts/checks/vt_share.tcl``, 1.19%)
+     - ``scripts/power/idle_power.sh`` on bench tests ``workload``, ``idle`` and ``idle_started`` at SS and TT, in runs power-01 (placed), power-02 (route-01), power-03 (route-03, extracted) and route-04e (7.47% and 8.11% at SS, 5.02% and 5.68% at TT, extracted), and the SLVT share of route-04e (``scripts/checks/vt_share.tcl``, 1.17%)
    * - R10 ``COLUMNS`` other than 4
      - ``psum_data`` is four INT32 lanes, but 32 x ``COLUMNS`` gives 96 or 160 bits and sums for output channels that do not exist.
      - serious

@@ -375,9 +375,9 @@ Standard-cell idle power (clock running, no valid input) must be at most 15% of 
 
 The clock line counts about 750 fF switched every cycle (the 2 fF clock pins of the gates, the ungated flip-flops and the tree wire) plus the internal energy of those cells. The sustained figure assumes about 3,700 flip-flops clocked in a typical cycle, since the window is clocked only once per pixel, and the switching of the MAC columns and interpolators. With LVT flip-flops and 16% to 32% of the cells in SLVT, leakage alone would be 0.9 to 1.3 mW at the slow corner and most of the idle power, and the ratio would be 18% to 23%.
 
-``scripts/power/idle_power.sh`` measures the ratio on the routed netlist with the activity of the bench tests ``idle`` and ``workload``. In route-03, on placement parasitics with the routed tree, the standard cells draw 1.53 mW idle against 21.92 mW sustained at SS (6.98%), and 1.21 mW against 27.02 mW at TT (4.48%). Both idle figures are about twice the estimate, but the sustained figures are about three times as large, so the ratio stays well inside the limit.
+``scripts/power/idle_power.sh`` measures the ratio on the routed netlist, with parasitics extracted from it, using the activity of the bench tests ``workload``, ``idle`` and ``idle_started`` (a frame started with every stream holding valid low). In route-04e the standard cells draw 1.67 mW idle and 1.82 mW with a frame started, against 22.41 mW sustained at SS (7.47% and 8.11%), and 1.39 mW and 1.57 mW against 27.61 mW at TT (5.02% and 5.68%). Both idle figures are about twice the estimate, but the sustained figures are about three times as large, so the ratio stays well inside the limit.
 
-The threshold-voltage plan follows from the estimate. RVT is the first flavour for flip-flops, clock buffers, clock gates and every unit off the critical cones (window, skids, queues, rotation, sequencer and APB). LVT serves the lerp, multiplier and column-sum cones. SLVT is used only where timing repair proves it necessary. The specification allows at most 32% SLVT, but by this estimate each percent of cells moved from LVT to SLVT adds about 0.3 points to the slow-corner ratio. The idle limit is then reached near 19% SLVT, and repair must stay well below that. Flavours are recovered by slack after routing, and timing is repaired at the slow and fast corners. In the present flow synthesis chooses between RVT and LVT by timing in every unit (61% RVT and 39% LVT in run place-02), and only repair may use SLVT (878 of 73,829 cells, 1.19%, in route-03, ``scripts/checks/vt_share.tcl``).
+The threshold-voltage plan follows from the estimate. RVT is the first flavour for flip-flops, clock buffers, clock gates and every unit off the critical cones (window, skids, queues, rotation, sequencer and APB). LVT serves the lerp, multiplier and column-sum cones. SLVT is used only where timing repair proves it necessary. The specification allows at most 32% SLVT, but by this estimate each percent of cells moved from LVT to SLVT adds about 0.3 points to the slow-corner ratio. The idle limit is then reached near 19% SLVT, and repair must stay well below that. Flavours are recovered by slack after routing, and timing is repaired at the slow and fast corners. In the present flow synthesis chooses between RVT and LVT by timing in every unit (61% RVT and 39% LVT in run place-02), and only repair may use SLVT (1.17% of the cells in route-04e, ``scripts/checks/vt_share.tcl``).
 
 RTL freeze
 ----------

@@ -30,6 +30,8 @@ What the pin and its surroundings show:
    * - Does the retry cause the full reroute?
      - No. The first pass already assigns tracks to 297,877 vertical and 201,085 horizontal wires, as many as the main detailed route (297,809 and 201,044), so the router re-routes every net from its guides in every pass.
 
-The stop therefore arises inside the detailed router and is not caused by the ECO placement, which moves only new and resized cells. No placement rule in the ECO can prevent it, so the retry in ``flow/eco.tcl`` stays: the pin's net loses its wires too and the routing starts again. Because every pass re-routes the whole block, a retry costs one more detailed route (about 25 minutes at eight threads), not a change of method. Both facts are stated in the script.
+The stop came back in route-04, on ``u_window/cells[2450]$_SDFF_PP0_/SE``, another mirrored SDFHx1 of the window on an unchanged scan-enable net, 30 um from the nearest new cell. In a second ECO of route-04's routed database with a different set of new cells, the retry stopped again on the same pin after its net had lost its wires.
+
+The stop therefore arises inside the detailed router and is not caused by the ECO placement, which moves only new and resized cells. No placement rule in the ECO can prevent it. Because every pass re-routes the whole block in any case, the ECO now removes every old signal wire after repair and routes the block from its guides, as the main detailed route does (commit ``3ffb325``). The retry stays in ``flow/eco.tcl`` for a stop that still comes, and the record of each run says whether it was used.
 
 Not checked: whether a later router version routes the block incrementally, and whether a pin that extends beyond its guide's gcell row is what makes the router give up, since the router's source is not at hand.

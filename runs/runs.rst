@@ -104,6 +104,26 @@ Every run uses ``core_clk`` at 943 ps. Setup figures are at the slow corner (SS,
      - DRT-1231 reproduced
      - not recorded
 
+   * - route-04
+     - ``a8dc308``, clean checkout, uninterrupted
+     - GDS and timing ECO; sign-off refused its flags
+     - +6.8 (extracted, before the ECO)
+     - 0
+     - -10.7 (extracted, before the ECO)
+     - 0 (global route)
+     - 256 (router, after the ECO)
+     - 9,631 (73,700 cells) before the ECO
+
+   * - route-04e
+     - routed database of route-04, ECO ``3ffb325``, clean checkout
+     - timing ECO, GDS, full sign-off with the release bars (SIGNOFF PASS), own checks, views
+     - +15.3 (sign-off, SS)
+     - 0
+     - +4.4 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router), 0 (sign-off deck beyond stock markers)
+     - 9,642 (73,793 cells)
+
 Records
 -------
 
@@ -123,3 +143,5 @@ Records
    views_02
    eco_01
    tree_01
+   route_04
+   route_04e

@@ -90,3 +90,50 @@ Two changes follow. Each gated branch is now aimed at the register mean shifted 
      - 73,700, 9,631 um2
 
 At the tree stage the slack of the lerp stages is the slack before repair, and the hold slack before repair binds most aims. The s2 fraction branch launched -42.7 ps and captured +610.2 ps, but the hold slack of what it launches was -24.7 ps, so its aim stayed at the mean. The horizontal branch launched -102.8 ps and captured -55.2 ps before repair, the reverse of the signed-off order. In tree-02, 27 of 44 gated branches received a non-zero aim: the four product gates and the six sample-queue entry gates +15 ps, six of the seven window row gates -14 to -15 ps, and the accumulator and operand gates -3 to -10 ps. The aims therefore change little on this design. The repair margin gives the slack at global route.
+
+Signed-off result
+-----------------
+
+The full flow with both changes is route-04, signed off with its ECO as route-04e. The same grouping on its final database at SS:
+
+.. list-table:: Worst setup paths by branch pair, route-04e, SS
+   :header-rows: 1
+
+   * - Launch branch
+     - Capture branch
+     - Paths
+     - Worst slack (ps)
+     - Launch arrival (ps)
+     - Capture arrival (ps)
+   * - ``u_window`` row 3 channel
+     - ``u_read_net`` neighbour
+     - 29
+     - +15.3
+     - 429.2
+     - 382.0
+   * - ``u_bilinear`` s2 fraction
+     - ``u_bilinear`` horizontal
+     - 25
+     - +21.0
+     - 380.7
+     - 385.5
+   * - ``u_read_net`` neighbour
+     - ``u_bilinear`` horizontal
+     - 10
+     - +26.1
+     - 379.0
+     - 386.8
+   * - column 2 operand
+     - column 2 product
+     - 4
+     - +38.9
+     - 373.7
+     - 389.8
+   * - column 0 accumulator
+     - partial-sum queue head
+     - 8
+     - +43.8
+     - 380.5
+     - 382.3
+
+The pair that limited route-03 gained 16.6 ps and the neighbour to horizontal pair 13.4 ps. The worst path of the block is now the channel select of window row 3 into the neighbour registers, whose launch branch arrives 47 ps after the capture branch. That gate was aimed 15 ps early, since it launches far less slack than it captures, but it stayed 33 ps late of its aim after the balancing step had moved it as far up its path as the tree allowed. Of the seven window row gates it is the one branch that no tap could bring close to its aim, and it was among the late branches of route-03 as well. A buffer ahead of the neighbour gate, or a tap of its own for the row 3 gate, is the next step there.
