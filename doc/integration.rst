@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The engine is delivered as one hard macro, ``dce``, and the NPU holds two of them, one in each cluster. The cluster builds its own clock tree, power grid and timing around each engine from the views below, and needs nothing else from the block beyond the ports and registers of Interface. Every figure here comes from the final database of run route-03 and names that run, and a later run will replace them.
+The engine is delivered as one hard macro, ``dce``, and the NPU holds two of them, one in each cluster. The cluster builds its own clock tree, power grid and timing around each engine from the views below, and needs nothing else from the block beyond the ports and registers of Interface. Every figure names its run. The release database is that of run route-04e. Its floorplan, pins and scan chains are those of route-03, which some tables below name.
 
 Views
 -----
@@ -33,7 +33,7 @@ Views
 
 ``make views`` writes them to ``build/views/`` from the final database. Each timing model is written in an OpenROAD session that has only its own corner loaded, because with both corners loaded the fast model takes the slow clock-to-output delays and hides hold misses at the top level. The models are written with propagated clocks, so every arc includes the clock insertion inside the block. They are written without the port driving cells and output loads of the block constraints, since ``write_timing_model`` would otherwise add the clock port driver to every arc and count the output load twice.
 
-The models carry nominal delays, because ``write_timing_model`` leaves out the 0.95 and 1.05 derates of the constraints, and each output has a single clock-to-output table per edge, taken from its longest path. The integrator sets no derate on the ``dce`` cell, since a derate on the cell cannot correct a setup or hold arc, whose data and clock delays take opposite derates. The models are therefore optimistic at the ports by the amounts below (route-03), and the cluster must time the block's ports on the flat netlist with ``dce.spef``. The models serve for planning only.
+The models carry nominal delays, because ``write_timing_model`` leaves out the 0.95 and 1.05 derates of the constraints, and each output has a single clock-to-output table per edge, taken from its longest path. The integrator sets no derate on the ``dce`` cell, since a derate on the cell cannot correct a setup or hold arc, whose data and clock delays take opposite derates. The models are therefore optimistic at the ports by the amounts below (route-03, and 168.4 ps in the output hold of ``psum_valid`` at SS in route-04e), and the cluster must time the block's ports on the flat netlist with ``dce.spef``. The models serve for planning only.
 
 .. list-table:: Largest model slack minus flat-netlist slack at the ports (route-03)
    :header-rows: 1
@@ -54,7 +54,7 @@ The models carry nominal delays, because ``write_timing_model`` leaves out the 0
      - +155.6
      - +79.2
 
-The port budgets of the constraints count from the register nearest the mean clock arrival of its clock. The standalone SDC of each mode names that register, which the project's own SDC finds on the routed tree. In route-03 these are the following clock pins.
+The port budgets of the constraints count from the register nearest the mean clock arrival of its clock at both the slow and the fast corner. The standalone SDC of each mode names that register, which the project's own SDC finds on the routed tree. In route-04e these are the following clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -63,11 +63,11 @@ The port budgets of the constraints count from the register nearest the mean clo
      - ``core_clk`` reference
      - ``apb_clk`` reference
    * - functional
-     - ``g_column[1].u_mac/weight_q[48]$_DFF_P_/CLK``
-     - ``u_apb_regs/prdata[16]$_SDFFE_PN0P_/CLK``
+     - ``u_seq/width_m1[4]$_SDFFE_PN0P_/CLK``
+     - ``u_apb_regs/prdata[3]$_SDFFE_PN0P_/CLK``
    * - shift
-     - ``u_seq/read_enable[3]$_SDFF_PN0_/CLK``
-     - ``u_apb_regs/prdata[16]$_SDFFE_PN0P_/CLK``
+     - ``u_seq/width_m1[6]$_SDFFE_PN0P_/CLK``
+     - ``u_apb_regs/prdata[3]$_SDFFE_PN0P_/CLK``
 
 Pins
 ----
@@ -214,9 +214,9 @@ Clocks
 
 ``core_clk`` (943 ps) and ``apb_clk`` (5 ns) are asynchronous. The block synchronizes every crossing itself, so the cluster needs no relation between the two clocks. Each clock has its own tree inside the block, starting at its pin on the south edge.
 
-The table gives the clock arrival at the clock pins inside the block, measured from the clock pin of the block, on the final database of route-03 with its extracted parasitics. Each pin's arrival is taken midway between its early and its late arrival, so the 5% derates of the constraints cancel, and clock gates are not counted as sinks. ``scripts/report/clock_insertion.tcl`` makes the table one corner at a time, and the means agree with the clock arrivals of the sign-off report.
+The table gives the clock arrival at the clock pins inside the block, measured from the clock pin of the block, on the final database of route-04e with its extracted parasitics and the constraints' BUFx4 driver on the clock port. Each pin's arrival is taken midway between its early and its late arrival, so the 5% derates of the constraints cancel, and clock gates are not counted as sinks. ``scripts/report/clock_insertion.tcl`` makes the table one corner at a time, and the means agree with the clock arrivals of the sign-off report.
 
-.. list-table:: Clock insertion delay (route-03)
+.. list-table:: Clock insertion delay (route-04e)
    :header-rows: 1
 
    * - Clock pins
@@ -229,47 +229,47 @@ The table gives the clock arrival at the clock pins inside the block, measured f
    * - ``core_clk`` registers
      - SS
      - 7,315
-     - 392.9
-     - 368.6
-     - 433.8
-     - 65.2
+     - 400.8
+     - 362.0
+     - 447.7
+     - 85.8
    * - ``core_clk`` line-buffer macros
      - SS
      - 8
-     - 346.4
-     - 336.5
-     - 355.9
-     - 19.3
+     - 350.8
+     - 338.4
+     - 363.7
+     - 25.3
    * - ``apb_clk`` registers
      - SS
      - 61
-     - 71.6
+     - 71.8
      - 70.7
-     - 72.5
-     - 1.7
+     - 72.8
+     - 2.1
    * - ``core_clk`` registers
      - FF
      - 7,315
-     - 213.5
-     - 197.9
-     - 240.5
-     - 42.7
+     - 216.7
+     - 193.6
+     - 248.4
+     - 54.7
    * - ``core_clk`` line-buffer macros
      - FF
      - 8
-     - 196.4
-     - 187.5
-     - 205.1
-     - 17.6
+     - 199.9
+     - 189.0
+     - 211.0
+     - 22.0
    * - ``apb_clk`` registers
      - FF
      - 61
-     - 38.4
-     - 37.8
-     - 39.1
-     - 1.3
+     - 38.7
+     - 37.7
+     - 39.4
+     - 1.7
 
-The cluster's tree must treat each clock pin of the block as a sink with the mean register arrival as its insertion delay (in route-03, ``core_clk`` 392.9 ps at SS and 213.5 ps at FF, ``apb_clk`` 71.6 ps and 38.4 ps), and balance it against the cluster registers that exchange data with the block. The port budgets above assume exactly this balance. In route-03 the line-buffer macros are clocked 46.5 ps (SS) and 17.1 ps (FF) ahead of the register mean. They exchange no data with the cluster, so their earlier clock matters only inside the block, where sign-off has timed it.
+The cluster's tree must treat each clock pin of the block as a sink with the mean register arrival as its insertion delay (in route-04e, ``core_clk`` 400.8 ps at SS and 216.7 ps at FF, ``apb_clk`` 71.8 ps and 38.7 ps, with the BUFx4 driver of the constraints; the read-back of the views measures 356.8 ps and 201.4 ps for ``core_clk`` without it), and balance it against the cluster registers that exchange data with the block. The port budgets above assume exactly this balance. In route-04e the line-buffer macros are clocked 50.0 ps (SS) and 16.8 ps (FF) ahead of the register mean. They exchange no data with the cluster, so their earlier clock matters only inside the block, where sign-off has timed it.
 
 Resets
 ------
@@ -339,23 +339,23 @@ The block has one supply (VDD) and one ground (VSS), both pins on M9. Each has n
 
 Each line-buffer macro has its own grid, joined from its M4 supply pins to the M5 straps that cross it.
 
-.. list-table:: Power figures (route-03)
+.. list-table:: Power figures (route-04e)
    :header-rows: 1
 
    * - Figure
      - Value
      - Conditions
    * - Static IR drop
-     - 1.19% (8.3 mV), limit 3%
+     - 1.17% (8.2 mV), limit 3%
      - sign-off, each line-buffer macro at 3 mW while accessed
    * - Sustained power, whole block
-     - 53.9 mW, of which 26.4 mW in the line-buffer macros, 1.08 mW leakage and 4.03 mW clock
+     - 53.9 mW, of which 26.4 mW in the line-buffer macros, 1.08 mW leakage and 4.06 mW clock
      - sign-off, bench test ``workload``, TT, extracted parasitics
-   * - Standard cells at SS, sustained and idle
-     - 21.92 mW and 1.53 mW (6.98%)
-     - ``scripts/power/idle_power.sh``, bench tests ``workload`` and ``idle``, placement parasitics with the routed tree
-   * - Standard cells at TT, sustained and idle
-     - 27.02 mW and 1.21 mW (4.48%)
+   * - Standard cells at SS, sustained, idle and idle with a frame started
+     - 22.41 mW, 1.673 mW (7.47%) and 1.818 mW (8.11%)
+     - ``scripts/power/idle_power.sh``, bench tests ``workload``, ``idle`` and ``idle_started``, extracted parasitics
+   * - Standard cells at TT, sustained, idle and idle with a frame started
+     - 27.61 mW, 1.386 mW (5.02%) and 1.570 mW (5.68%)
      - as above
 
 The clock gates stop every data register group when no frame is running, so the idle power is mostly leakage and the clock tree up to the gates. The cluster's own IR drop adds to the block's, so the cluster grid must leave the block its share of the drop budget.
@@ -377,9 +377,8 @@ The following figures rest on estimates rather than on a model of the silicon.
 * The line-buffer macro fakeram_256x64 has a typical-only timing view (218 ps clock to output at TT). The constraints give its cells twice the derate of the other cells (0.90 early and 1.10 late), so the slow and fast models are estimates on the line-buffer read and write paths.
 * The macro has an abstract layout, so the GDS holds no real bit cells in it, and DRC and LVS inside the macro are not checked.
 * Each macro draws 3 mW while accessed in the IR-drop analysis and the sign-off power. This figure is an estimate.
-* The idle and sustained standard-cell figures of ``scripts/power/idle_power.sh`` rest on placement parasitics, not on the extracted ones.
 
 Sign-off
 --------
 
-The routed database of run route-03 gives SIGNOFF PASS in both modes at the three corners, with +4.4 ps of setup slack at the slow corner and +4.5 ps of hold slack at the fast corner. Hold inside the block has little margin, so the cluster's flat timing should be checked with the block's netlist and parasitics rather than with the timing models alone. The README lists the targets against the measured figures.
+The release database is that of run route-04e: the routed database of route-04 (commit ``a8dc308``) with the timing ECO of commit ``3ffb325``. It gives SIGNOFF PASS with the release bars in both modes at the three corners, with +15.3 ps of setup slack at the slow corner and +4.4 ps of hold slack at the fast corner, and the project's own checks pass on it. The read-back of the views fails its model step (168.4 ps at SS, output hold of ``psum_valid``), so the timing models serve for planning only and the cluster must time the block's ports on the flat netlist with ``dce.spef``. Hold inside the block has 4.4 ps of margin at FF, which flat timing at the cluster level must confirm. The README lists the targets against the measured figures.

@@ -54,6 +54,6 @@ Up to the ECO the run went as planned. The flow stages took 1 min (synthesis), 1
      - 0
      - 256
 
-The project's own checks ran on the ECO database and passed: four-state simulation (16), scan shift through all sixteen chains (17), SLVT share 1.17%, floorplan and scan targets (11, with the frozen outline), and idle power on extracted parasitics (7.47% and 8.11% at SS, 5.02% and 5.68% at TT for the ``idle`` and ``idle_started`` cases). Their database has the routing violations above, so these figures stand only for this run.
+The project's own checks ran on the ECO database and passed: four-state simulation (16), scan shift through all sixteen chains (17), SLVT share 1.17%, floorplan and scan targets (11, with the frozen outline), and idle power on extracted parasitics (7.47% and 8.11% at SS, 5.02% and 5.68% at TT for the ``idle`` and ``idle_started`` cases). Their database has the routing violations above, so these figures stand only for this run. ``make views`` and ``make views-check`` ran on it as well: pins, layout and both modes' constraints agreed, and the model step failed with 194.8 ps at SS (output hold of ``psum_valid``). The run took 2 h 46 min and ended with status 2.
 
 The fix, in commit ``3ffb325``, keeps the ECO's hold repair to a 4 ps margin on the extracted parasitics, keeps new cells 4 um away from the core edges, and routes the block from its guides with every old wire removed, as the main detailed route does, because every ECO pass re-routes the whole block anyway (record eco-01). The ECO and everything after it were then run on route-04's routed database (record route-04e).

@@ -116,7 +116,7 @@ Every run uses ``core_clk`` at 943 ps. Setup figures are at the slow corner (SS,
 
    * - route-04e
      - routed database of route-04, ECO ``3ffb325``, clean checkout
-     - timing ECO, GDS, full sign-off with the release bars (SIGNOFF PASS), own checks, views
+     - timing ECO, GDS, full sign-off with the release bars (SIGNOFF PASS), own checks, views (read-back of the models failed)
      - +15.3 (sign-off, SS)
      - 0
      - +4.4 (sign-off, FF)

@@ -1,30 +1,53 @@
 # dce: deformable convolution engine
 
-`dce` is one deformable convolution engine of the NPU cluster, implemented as a flat ASAP7 macro. It computes a 3x3 deformable convolution on signed INT8 feature maps, 8 input channels by 16 output channels per pass, with bilinear sampling at per-tap offsets of up to two pixels. Features, offsets and weights arrive on valid/ready streams and four INT32 partial sums leave per beat. It holds eight fakeram_256x64 line-buffer macros, a 7x7x8 window in flip-flops, nine interpolators and four MAC columns, and runs at `core_clk` = 943 ps (1.06 GHz) with an APB register port on `apb_clk` (200 MHz, asynchronous).
+`dce` is one deformable convolution engine of the NPU cluster, implemented as a flat ASAP7 hard macro. It computes a 3x3 deformable convolution on signed INT8 feature maps, 8 input channels by 16 output channels per pass, with bilinear sampling at per-tap offsets of up to two pixels. Features, offsets and weights arrive on valid/ready streams and four INT32 partial sums leave per beat. It holds eight fakeram_256x64 line-buffer macros, a 7x7x8 window in flip-flops, nine interpolators and four MAC columns, and runs at `core_clk` = 943 ps (1.06 GHz) with an APB register port on `apb_clk` (200 MHz, asynchronous).
 
-<img src="runs/route_03.png" width="360" alt="routed dce: line-buffer macros in the west corners, window and interpolators in the strip between them, MAC columns in the east half">
+<img src="runs/route_04e.png" width="360" alt="routed dce: line-buffer macros in the west corners, window and interpolators in the strip between them, MAC columns in the east half">
 
-The routed database of run route-03 gives **SIGNOFF PASS** in both modes at the slow, typical and fast corners, and the project's own checks pass on it. route-03 is `make signoff` on a clean checkout of commit `8b63192`, whose timing ECO stopped once in detailed routing; the ECO script was then fixed (commit `6d5aa7d`) and the same checkout finished the run from the ECO stage on. An uninterrupted `make signoff` of the present commit has not been run yet. The figures are recorded in `runs/signoff.csv`, and `signoff/pending` is empty.
+## Release 1.0
 
-The RTL is frozen at commit `0dc7bbf` (see the plan, RTL freeze). A later RTL change needs a reason from a report, a review finding or a failing test.
+Release 1.0 is the routed database of run route-04e. The flow up to the routed database is commit `a8dc308`, run once without interruption on a clean checkout (route-04), and its timing ECO is commit `3ffb325`. On that database `signoff run signoff/dce.toml --release` gives **SIGNOFF PASS** at level `dce` in both modes at the slow, typical and fast corners (29 checks passed, with the figures within 2% of the record in `runs/signoff.csv`), and `signoff/pending` is empty. The project's own checks pass on it: the four-state simulation, the scan shift through all 16 chains, the SLVT share, the floorplan and scan targets, and idle power on extracted parasitics in both idle cases.
+
+**Release 1.0 is not signed off.** The sign-off command passes on its database, but two things are missing. The uninterrupted `make signoff` of route-04 failed: the command refused `--release` with `--record`, and the ECO of that commit left 256 routing violations. The ECO was fixed and run again on route-04's routed database, so no single commit has yet given SIGNOFF PASS in one uninterrupted `make signoff` from a clean checkout. The hand-off views were built from the release database and read back with `make views-check`: pins, bus widths, the die, pin edges and layers, and the standalone constraints of both modes agree with the netlist and the project's constraints, but the Liberty models do not agree with the flat netlist at the ports (up to 168.4 ps at SS, output hold of `psum_valid`), because `write_timing_model` writes nominal delays and a single clock-to-output table per output edge. `make views-check`, and with it this `make signoff`, therefore fails, and the cluster must time the block's ports on the flat netlist with its SPEF.
+
+The RTL is frozen at commit `0dc7bbf` (see the plan, RTL freeze), and the outline is frozen at a die of 196.29 x 153.36 um.
 
 ## Targets
 
-| Target | Limit (specification) | Measured | Run |
-|---|---|---|---|
-| Setup, 943 ps, slow corner | slack >= 0 | +4.4 ps (sign-off) | route-03 |
-| Hold, fast and slow corner | slack >= 0 | +4.5 ps at FF, +14.1 ps at SS (sign-off) | route-03 |
-| Throughput | at most 32 cycles per pixel | 32 | bench workload run |
-| SLVT share | at most 32% of cells | 1.19% (878 of 73,829 cells) | route-03, `scripts/checks/vt_share.tcl` |
-| Standard-cell idle power | at most 15% of the workload's | 6.98% at SS, 4.48% at TT (routed netlist, placement parasitics, an estimate) | route-03, `scripts/power/idle_power.sh` |
-| Static IR drop | within 3% per rail | 1.19% (8.3 mV) | route-03 |
-| Outline | about 1.3:1 at 52% | core 192.0 x 149.0 um (1.29:1), 52.0% placed, 53.7% final | route-03 |
-| Placed cells | about 50,000 (an estimate) | 73,829 in the final database | route-03 |
-| DRC, LVS | clean | clean (0 beyond the stock markers) | route-03 |
-| Clock-pin slew at TT | at most 60 ps (sign-off limit for ASAP7) | 54.2 ps | route-03 |
-| Port register skew at SS | within 47.2 ps of the mean (sign-off limit for ASAP7) | 31.5 ps | route-03 |
+Every figure is from the final database of route-04e unless the run column says otherwise.
 
-The run records, with their commits, are in `runs/` (`runs/runs.rst`), with report excerpts of the routed runs (`runs/route_03_excerpts.txt`). Items that a run fails stand in `signoff/pending` with their figures.
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at 943 ps, SS, 5% OCV, 28 ps uncertainty | slack >= 0 | +15.3 ps (func), +682.4 ps (shift) | route-04e |
+| Hold, 8 ps uncertainty, at FF and SS | slack >= 0 | +4.4 ps at FF, +18.6 ps at SS | route-04e |
+| Port budgets (feature 425, offsets 380, weights 470, outputs 425 ps, APB 2.5 ns) | met in both modes | met, port register skew 37.0 ps (sign-off limit 47.2 ps) | route-04e |
+| Throughput | at most 32 cycles per pixel | 32 | route-04e, bench workload |
+| SLVT share | at most 32% of cells | 1.17% | route-04e, `scripts/checks/vt_share.tcl` |
+| Standard-cell idle power, clock running, no valid input | at most 15% of the workload's, SS and TT | 7.47% (`idle`) and 8.11% (`idle_started`) at SS, 5.02% and 5.68% at TT, on extracted parasitics | route-04e, `scripts/power/idle_power.sh` |
+| Static IR drop, 3 mW per accessed line-buffer macro (an estimate) | within 3% per rail | 1.17% (8.2 mV) | route-04e |
+| Outline | about 1.3:1 at 52%, frozen at RTL freeze (die at most 30,104 um2) | die 196.29 x 153.36 um (30,103 um2), core 1.29:1, 52.0% at floorplan, 53.7% final | route-04e |
+| Placed cells | about 50,000 (an estimate) | 73,793 (planned size corrected to about 74,000 in the plan) | route-04e |
+| Line-buffer macros | eight fakeram_256x64 | eight, four on the north and four on the south edge of the west half | route-04e |
+| Routing layers | signals on M1 to M7, M8 and M9 power only | 0 nets above M7, supplies on M9 | route-04e |
+| Scan | full scan, 16 chains, shift at 100 MHz | 16 chains flushed by simulation, shift mode timed at 10 ns | route-04e, `scripts/checks/scan_shift.sh` |
+| Control outputs after reset | never unknown | 16 of 16 known (four-state simulation of the routed netlist) | route-04e, `scripts/checks/four_state.sh` |
+| DRC, LVS | clean (no class beyond a stock block's) | clean, 0 router violations | route-04e |
+| Clock-pin slew at TT | at most 60 ps (sign-off limit for ASAP7) | 51.2 ps | route-04e |
+| Power on the workload at TT | no limit | 53.9 mW (26.4 mW macros, 1.08 mW leakage) | route-04e |
+
+## Closed and open
+
+Closed in route-04e: setup, hold, port budgets and skew, slew, capacitance and fanout, clock slew, IR drop, DRC, LVS, antennas (the router's check, as the kit gives the sign-off no antenna rules), equivalence, clock-domain crossings, the testbench on RTL and netlists with 100% coverage and mutants, the idle-power limit in both idle cases on extracted parasitics, SLVT share, the floorplan and scan targets, and the frozen outline.
+
+Open:
+
+- An uninterrupted `make signoff` of one commit from a clean checkout giving SIGNOFF PASS (route-04 failed in its ECO, route-04e ran from the ECO on).
+- The Liberty timing models: the read-back fails its model step on route-04e (168.4 ps at SS, output hold of `psum_valid`; records views-01 and views-02). The models serve for planning only until they carry derated delays and both the shortest and the longest clock-to-output path.
+- The ECO's detailed router can stop with DRT-1231 on an unchanged scan-enable pin of a mirrored window flip-flop (route-03, route-04). The ECO now routes from the guides without old wires and keeps its retry (record eco-01).
+- The worst setup path runs from the row 3 channel gate of the window, whose branch stays 33 ps later than its aim (record tree-01).
+- Hold at FF has 4.4 ps of margin, so the cluster should time the block flat with its netlist and parasitics.
+
+The run records, with their commits, are in `runs/` (`runs/runs.rst`), with report excerpts of the release run in `runs/route_04e_excerpts.txt`.
 
 ## Tools
 
@@ -38,9 +61,11 @@ The project needs the installed `signoff` command (the sign-off: only its SIGNOF
 | `make place`, `make final` | synthesis to placement, or on through the clock tree and routing to GDS, under `build/flow/` |
 | `make eco` | the timing ECO of the routed database (flow variant `eco`, the final database) with its report and GDS |
 | `make views` | the hand-off views of the final database under `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode |
-| `make idle-power` | idle-power estimate at SS and TT on the placed netlist |
-| `make signoff` | the whole flow to GDS with the ECO, the sign-off command and the project's own checks on the final database (hours; outside CI) |
-| `make signoff SIGNOFF_FLAGS=--record` | the same, and the sign-off figures are written to `runs/signoff.csv`, which later runs are compared with |
+| `make views-check` | reads the views back as the cluster will and stops at the first disagreement |
+| `make idle-power` | idle power at SS and TT on the placed netlist, an estimate on placement parasitics (the routed database is measured on extracted parasitics by `make signoff`) |
+| `make signoff` | the whole flow to GDS with the ECO, the sign-off command, the project's own checks, the views and their read-back (hours; outside CI) |
+| `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, which compare the main figures with `runs/signoff.csv` |
+| `make signoff SIGNOFF_FLAGS=--record` | the same, and the sign-off figures are written to `runs/signoff.csv` (the command takes `--record` only without `--release`) |
 | `signoff run signoff/dce.toml --only design,bench` | the testbench on the RTL |
 
 `build/` holds every product and is never committed. The interface is specified in `doc/interface.rst`, the plan in `doc/plan.rst`, and the review of the plan in `doc/design_review.rst`.
