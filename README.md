@@ -6,7 +6,7 @@
 
 ## Release 1.0
 
-Release 1.0 is the routed database of run route-04e. The flow up to the routed database is commit `a8dc308`, run once without interruption on a clean checkout (route-04), and its timing ECO is commit `3ffb325`. On that database `signoff run signoff/dce.toml --release` gives **SIGNOFF PASS** at level `dce` in both modes at the slow, typical and fast corners (29 checks passed, with the figures within 2% of the record in `runs/signoff.csv`), and `signoff/pending` is empty. The project's own checks pass on it: the four-state simulation, the scan shift through all 16 chains, the SLVT share, the floorplan and scan targets, and idle power on extracted parasitics in both idle cases.
+Release 1.0 is the routed database of run route-04e. The flow up to the routed database is commit `a8dc308`, run once without interruption on a clean checkout (route-04), and its timing ECO is commit `3ffb325`. On that database `signoff run signoff/dce.toml --release` gives **SIGNOFF PASS** at level `dce` in both modes at the slow, typical and fast corners (29 checks passed, with the figures within 2% of the record in `runs/signoff.csv`), and `signoff/pending` holds no row of the command's checks (its one row is the project's own read-back of the timing models, below). The project's own checks pass on it: the four-state simulation, the scan shift through all 16 chains, the SLVT share, the floorplan and scan targets, and idle power on extracted parasitics in both idle cases.
 
 **Release 1.0 is not signed off.** The sign-off command passes on its database, but two things are missing. The uninterrupted `make signoff` of route-04 failed: the command refused `--release` with `--record`, and the ECO of that commit left 256 routing violations. The ECO was fixed and run again on route-04's routed database, so no single commit has yet given SIGNOFF PASS in one uninterrupted `make signoff` from a clean checkout. The hand-off views were built from the release database and read back with `make views-check`: pins, bus widths, the die, pin edges and layers, and the standalone constraints of both modes agree with the netlist and the project's constraints, but the Liberty models do not agree with the flat netlist at the ports (up to 168.4 ps at SS, output hold of `psum_valid`), because `write_timing_model` writes nominal delays and a single clock-to-output table per output edge. `make views-check`, and with it this `make signoff`, therefore fails, and the cluster must time the block's ports on the flat netlist with its SPEF.
 
