@@ -41,25 +41,37 @@ session() {
 session ports "read dce.lef" openroad -no_init -exit "$here/ports.tcl"
 session layout "[0-9]* signal pins on their edges" "$python" "$here/layout.py" "$views" "$check/ports.txt" "$die"
 
-# the two modes side by side, one thread each
-modes() {
-    local source=$1 last=$2 pids=() status=0
-    for mode in func shift; do
-        session ${mode}_$source "$mode $last" env CHECK_STEP=mode CHECK_MODE=$mode CHECK_SDC=$source THREADS=1 \
-            openroad -no_init -exit "$here/timing.tcl" &
-        pids+=($!)
-    done
-    for pid in "${pids[@]}"; do
+# sessions side by side, one thread each
+wait_all() {
+    local status=0
+    for pid in "$@"; do
         wait "$pid" || status=1
     done
     if [ $status -ne 0 ]; then
         exit 1
     fi
 }
+
+modes() {
+    local source=$1 last=$2 pids=()
+    for mode in func shift; do
+        session ${mode}_$source "$mode $last" env CHECK_STEP=mode CHECK_MODE=$mode CHECK_SDC=$source THREADS=1 \
+            openroad -no_init -exit "$here/timing.tcl" &
+        pids+=($!)
+    done
+    wait_all "${pids[@]}"
+}
 modes project "project ff"
 modes view "ff port slacks agree"
 
-session flat "insertion delay at ff" env CHECK_STEP=flat openroad -no_init -exit "$here/timing.tcl"
+pids=()
+for corner in ss ff; do
+    session flat_$corner "insertion delay at $corner" env CHECK_STEP=flat CHECK_CORNER=$corner THREADS=1 \
+        openroad -no_init -exit "$here/timing.tcl" &
+    pids+=($!)
+done
+wait_all "${pids[@]}"
+
 for corner in ss ff; do
     session model_$corner "dce_.*.lib port slacks agree" env CHECK_STEP=model CHECK_CORNER=$corner sta -no_init -exit "$here/timing.tcl"
 done

@@ -42,15 +42,16 @@ proc ps {value} {
 }
 
 # netlist and parasitics
-proc read_design {} {
+proc read_design {{corners {ss ff}}} {
     set platform $::platform
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach flavour {R L SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
     }
     read_lef $platform/lef/fakeram_256x64.lef
-    define_corners ss ff
-    foreach {corner process} {ss SS ff FF} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        set process [string toupper $corner]
         foreach flavour {RVT LVT SLVT} {
             foreach name [list AO_${flavour}_${process}_nldm_211120.lib.gz \
                                INVBUF_${flavour}_${process}_nldm_220122.lib.gz \
@@ -65,7 +66,7 @@ proc read_design {} {
     }
     read_verilog $::views/dce.v
     link_design dce
-    foreach corner {ss ff} {
+    foreach corner $corners {
         read_spef -corner $corner $::views/dce.spef
     }
 }
@@ -288,33 +289,33 @@ proc mode_step {} {
     }
 }
 
+# The flat netlist is timed with one corner loaded, as the models are written. The
+# fast libraries give some cells unconditional arcs that the slow ones lack (XOR2x2),
+# and with both corners loaded OpenSTA builds the graph from the slow cells and drops
+# them at the fast corner.
 proc flat_step {} {
     global views out
-    read_design
+    set corner $::env(CHECK_CORNER)
+    read_design [list $corner]
     puts "views-check: reading constraints"
     budget_constraints 1
     set references [reference_pins func]
     set insertion {}
-    foreach corner {ss ff} {
-        foreach clock {core_clk apb_clk} {
-            dict set insertion $corner $clock [clock_arrival [dict get $references $clock] $clock $corner]
-        }
+    foreach clock {core_clk apb_clk} {
+        dict set insertion $clock [clock_arrival [dict get $references $clock] $clock $corner]
     }
-    write_result insertion.dict $insertion
+    write_result insertion_$corner.dict $insertion
 
-    # one corner at a time, because the source latency holds for every corner
-    set result {}
-    foreach corner {ss ff} {
-        foreach clock {core_clk apb_clk} {
-            set_clock_latency -source [expr {-[dict get $insertion $corner $clock]}] [get_clocks $clock]
-        }
-        dict set result $corner max [worst_slack -corner $corner -max]
-        dict set result $corner min [worst_slack -corner $corner -min]
-        dict set result $corner ports [port_slacks $corner]
-        puts [format "views-check: insertion delay at %s: core_clk %.1f ps, apb_clk %.1f ps" $corner \
-            [dict get $insertion $corner core_clk] [dict get $insertion $corner apb_clk]]
+    foreach clock {core_clk apb_clk} {
+        set_clock_latency -source [expr {-[dict get $insertion $clock]}] [get_clocks $clock]
     }
-    write_result flat.dict $result
+    set result {}
+    dict set result $corner max [worst_slack -corner $corner -max]
+    dict set result $corner min [worst_slack -corner $corner -min]
+    dict set result $corner ports [port_slacks $corner]
+    write_result flat_$corner.dict $result
+    puts [format "views-check: insertion delay at %s: core_clk %.1f ps, apb_clk %.1f ps" $corner \
+        [dict get $insertion core_clk] [dict get $insertion apb_clk]]
 }
 
 proc model_step {} {
@@ -362,19 +363,19 @@ proc model_step {} {
 
     puts "views-check: reading constraints"
     budget_constraints 0
-    set insertion [read_result insertion.dict]
+    set insertion [read_result insertion_$corner.dict]
     foreach clock {core_clk apb_clk} {
-        set_clock_latency -source [expr {-[dict get $insertion $corner $clock]}] [get_clocks $clock]
+        set_clock_latency -source [expr {-[dict get $insertion $clock]}] [get_clocks $clock]
     }
     puts [format "views-check: %s insertion delay used, core_clk %.1f ps, apb_clk %.1f ps" $corner \
-        [dict get $insertion $corner core_clk] [dict get $insertion $corner apb_clk]]
+        [dict get $insertion core_clk] [dict get $insertion apb_clk]]
     set result {}
     dict set result $corner max [worst_slack -corner $corner -max]
     dict set result $corner min [worst_slack -corner $corner -min]
     dict set result $corner ports [port_slacks $corner]
     write_result model_$corner.dict $result
 
-    set flat [read_result flat.dict]
+    set flat [read_result flat_$corner.dict]
     foreach side {max min} {
         lassign [worst_port $result $corner $side] model_worst model_port
         lassign [worst_port $flat $corner $side] flat_worst flat_port
