@@ -51,8 +51,8 @@ set text [read $channel]
 close $channel
 
 # write_timing_model leaves out the derates of the constraints and writes one arc for
-# each output edge from the longest path alone. Every constraint and clock-to-output
-# table is therefore set again from the derated slacks of the flat netlist, and each
+# each output edge from the longest path alone. Every constraint, clock-to-output and
+# transition table is therefore set again from the derated flat netlist, and each
 # output gets a second arc with the shortest path for hold at the top level.
 # bus bits are found by name rather than by pattern, which would read the brackets
 set port_objects {}
@@ -106,24 +106,40 @@ foreach port $derived {
     }
 }
 set delays {}
+set slews {}
 foreach load $loads {
     sdc_set_load $load [lmap port $outputs {dict get $port_objects $port}]
+
+    # OpenSTA drops the reduced parasitics of a net whose port load changes and
+    # times it without its wire, so the parasitics are read again at every load
+    read_spef $::env(VIEWS_SPEF)
     foreach port $outputs {
         set period [get_property [get_clocks [dict keys [dict get $related $port]]] period]
         foreach edge {rise fall} {
             dict lappend delays [list $port max $edge] [expr {$period - [port_slack $port max $edge]}]
             dict lappend delays [list $port min $edge] [port_slack $port min $edge]
+            foreach side {max min} {
+                dict lappend slews [list $port $side $edge] [get_property [dict get $port_objects $port] slew_${side}_$edge]
+            }
         }
     }
 }
-sdc_set_load 0 [lmap port $outputs {dict get $port_objects $port}]
 
+# OpenSTA adds an output pin's capacitance to the load of the arc, and the tables
+# already hold the wire inside the block, so the outputs are given none
 set lines {}
 set pin_name ""
 set group {}
 foreach line [split $text \n] {
     if {[regexp {^    pin\("([^"]+)"\)} $line -> pin_name]} {
         lappend lines $line
+        continue
+    }
+    if {[regexp {^    bus\(} $line]} {
+        set pin_name ""
+    }
+    if {$pin_name in $outputs && [regexp {^      capacitance : } $line]} {
+        lappend lines "      capacitance : 0.0000;"
         continue
     }
     if {$line eq "      timing() \{"} {
@@ -174,11 +190,17 @@ foreach line [split $text \n] {
                         continue
                     }
                     if {[regexp {^        cell_(rise|fall)\(template_1\)} $member -> edge]} {
+                        set table $delays
+                        lappend lines $member
+                        continue
+                    }
+                    if {[regexp {^        (rise|fall)_transition\(template_1\)} $member -> edge]} {
+                        set table $slews
                         lappend lines $member
                         continue
                     }
                     if {$edge ne "" && [regexp {^(\s+)values\(} $member -> indent]} {
-                        lappend lines [values_line $indent [dict get $delays [list $pin_name $side $edge]]]
+                        lappend lines [values_line $indent [dict get $table [list $pin_name $side $edge]]]
                         set edge ""
                         continue
                     }
