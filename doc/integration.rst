@@ -33,26 +33,9 @@ Views
 
 ``make views`` writes them to ``build/views/`` from the final database. Each timing model is written in an OpenROAD session that has only its own corner loaded, because with both corners loaded the fast model takes the slow clock-to-output delays and hides hold misses at the top level. The models are written with propagated clocks, so every arc includes the clock insertion inside the block. They are written without the port driving cells and output loads of the block constraints, since ``write_timing_model`` would otherwise add the clock port driver to every arc and count the output load twice.
 
-The models carry nominal delays, because ``write_timing_model`` leaves out the 0.95 and 1.05 derates of the constraints, and each output has a single clock-to-output table per edge, taken from its longest path. The integrator sets no derate on the ``dce`` cell, since a derate on the cell cannot correct a setup or hold arc, whose data and clock delays take opposite derates. The models are therefore optimistic at the ports by the amounts below (route-03, and 168.4 ps in the output hold of ``psum_valid`` at SS in route-04e), and the cluster must time the block's ports on the flat netlist with ``dce.spef``. The models serve for planning only.
+Every timing value in the models is taken from the flat netlist with its extracted parasitics and the derates of the constraints (0.95 and 1.05, and 0.90 and 1.10 on the line-buffer macros), so the integrator sets no derate on the ``dce`` cell. The setup and hold constraints of an input are scalars and hold for an ideal edge at the pin. Each output has two clock-to-output arcs over its load, one from its longest path for setup and one from its shortest path for hold. The second carries ``min_delay_flag`` and an ``sdf_cond`` of its own, because OpenSTA keeps only the first of two arcs with the same pins, type and conditions. Output pins have no capacitance in the models, since the tables include the wire inside the block. The reset ports ``core_rst_n`` and ``apb_rst_n`` and the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pins keep the nominal values that ``write_timing_model`` gives them.
 
-.. list-table:: Largest model slack minus flat-netlist slack at the ports (route-03)
-   :header-rows: 1
-
-   * - Check
-     - SS (ps)
-     - FF (ps)
-   * - input setup
-     - +35.6
-     - +19.4
-   * - input hold
-     - +30.4
-     - +16.8
-   * - output setup
-     - +36.8
-     - +20.9
-   * - output hold
-     - +155.6
-     - +79.2
+``make views-check`` reads the views back. Each model is timed alone against the port budgets of Interface, with the clock reaching the block's clock pin early by the insertion delay at the reference register below, and its port slacks must agree within 5 ps with those of the flat netlist (``dce.v`` with ``dce.spef``) in the same setting. On route-04e the largest difference was 0.02 ps at SS and 0.03 ps at FF (record views-03). The flat netlist is timed with one corner loaded, as the models are written, because the FF libraries give some cells unconditional arcs that the SS libraries lack (XOR2x2_ASAP7_75t_R), and OpenSTA drops them at FF when both corners are loaded.
 
 The port budgets of the constraints count from the register nearest the mean clock arrival of its clock at both the slow and the fast corner. The standalone SDC of each mode names that register, which the project's own SDC finds on the routed tree. In route-04e these are the following clock pins.
 

@@ -145,3 +145,4 @@ Records
    tree_01
    route_04
    route_04e
+   views_03
