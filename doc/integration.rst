@@ -364,4 +364,4 @@ The following figures rest on estimates rather than on a model of the silicon.
 Sign-off
 --------
 
-The release database is that of run route-04e: the routed database of route-04 (commit ``a8dc308``) with the timing ECO of commit ``3ffb325``. It gives SIGNOFF PASS with the release bars in both modes at the three corners, with +15.3 ps of setup slack at the slow corner and +4.4 ps of hold slack at the fast corner, and the project's own checks pass on it. The read-back of the views fails its model step (168.4 ps at SS, output hold of ``psum_valid``), so the timing models serve for planning only and the cluster must time the block's ports on the flat netlist with ``dce.spef``. Hold inside the block has 4.4 ps of margin at FF, which flat timing at the cluster level must confirm. The README lists the targets against the measured figures.
+The release database is that of run route-04e: the routed database of route-04 (commit ``a8dc308``) with the timing ECO of commit ``3ffb325``. It gives SIGNOFF PASS with the release bars in both modes at the three corners, with +15.3 ps of setup slack at the slow corner and +4.4 ps of hold slack at the fast corner, and the project's own checks pass on it. The models of its own run failed the read-back (168.4 ps at SS, output hold of ``psum_valid``). The models are now written from the derated flat netlist, and on this database they agree with it within 0.03 ps at every port (record views-03). Hold inside the block has 4.4 ps of margin at FF, which flat timing at the cluster level must confirm. The README lists the targets against the measured figures.

@@ -6,9 +6,9 @@
 
 ## Release 1.0
 
-Release 1.0 is the routed database of run route-04e. The flow up to the routed database is commit `a8dc308`, run once without interruption on a clean checkout (route-04), and its timing ECO is commit `3ffb325`. On that database `signoff run signoff/dce.toml --release` gives **SIGNOFF PASS** at level `dce` in both modes at the slow, typical and fast corners (29 checks passed, with the figures within 2% of the record in `runs/signoff.csv`), and `signoff/pending` holds no row of the command's checks (its one row is the project's own read-back of the timing models, below). The project's own checks pass on it: the four-state simulation, the scan shift through all 16 chains, the SLVT share, the floorplan and scan targets, and idle power on extracted parasitics in both idle cases.
+Release 1.0 is the routed database of run route-04e. The flow up to the routed database is commit `a8dc308`, run once without interruption on a clean checkout (route-04), and its timing ECO is commit `3ffb325`. On that database `signoff run signoff/dce.toml --release` gives **SIGNOFF PASS** at level `dce` in both modes at the slow, typical and fast corners (29 checks passed, with the figures within 2% of the record in `runs/signoff.csv`), and `signoff/pending` holds no row. The project's own checks pass on it: the four-state simulation, the scan shift through all 16 chains, the SLVT share, the floorplan and scan targets, and idle power on extracted parasitics in both idle cases.
 
-**Release 1.0 is not signed off.** The sign-off command passes on its database, but two things are missing. The uninterrupted `make signoff` of route-04 failed: the command refused `--release` with `--record`, and the ECO of that commit left 256 routing violations. The ECO was fixed and run again on route-04's routed database, so no single commit has yet given SIGNOFF PASS in one uninterrupted `make signoff` from a clean checkout. The hand-off views were built from the release database and read back with `make views-check`: pins, bus widths, the die, pin edges and layers, and the standalone constraints of both modes agree with the netlist and the project's constraints, but the Liberty models do not agree with the flat netlist at the ports (up to 168.4 ps at SS, output hold of `psum_valid`), because `write_timing_model` writes nominal delays and a single clock-to-output table per output edge. `make views-check`, and with it this `make signoff`, therefore fails, and the cluster must time the block's ports on the flat netlist with its SPEF.
+**Release 1.0 is not signed off.** The sign-off command passes on its database, but no single commit has yet given SIGNOFF PASS in one uninterrupted `make signoff` from a clean checkout. The uninterrupted `make signoff` of route-04 failed: the command refused `--release` with `--record`, and the ECO of that commit left 256 routing violations. The ECO was fixed and run again on route-04's routed database. The hand-off views were built from that database and read back with `make views-check`. Pins, bus widths, the die, pin edges and layers, and the standalone constraints of both modes agree with the netlist and the project's constraints. The Liberty models of route-04e's own run disagreed with the flat netlist at the ports (168.4 ps at SS, output hold of `psum_valid`), because `write_timing_model` writes nominal delays and one clock-to-output table per output edge. The models are now written from the derated flat netlist, and on route-04e's database every port slack of both models agrees with the flat netlist within 0.03 ps (record views-03).
 
 The RTL is frozen at commit `0dc7bbf` (see the plan, RTL freeze), and the outline is frozen at a die of 196.29 x 153.36 um.
 
@@ -42,7 +42,7 @@ Closed in route-04e: setup, hold, port budgets and skew, slew, capacitance and f
 Open:
 
 - An uninterrupted `make signoff` of one commit from a clean checkout giving SIGNOFF PASS (route-04 failed in its ECO, route-04e ran from the ECO on).
-- The Liberty timing models: the read-back fails its model step on route-04e (168.4 ps at SS, output hold of `psum_valid`; records views-01 and views-02). The models serve for planning only until they carry derated delays and both the shortest and the longest clock-to-output path.
+- The read-back of the timing models as part of one uninterrupted `make signoff`. The models of commit `0e39cef` agree with the flat netlist on route-04e's database within 0.03 ps at every port (record views-03), and `signoff/pending` holds no row.
 - The ECO's detailed router can stop with DRT-1231 on an unchanged scan-enable pin of a mirrored window flip-flop (route-03, route-04). The ECO now routes from the guides without old wires and keeps its retry (record eco-01).
 - The worst setup path runs from the row 3 channel gate of the window, whose branch stays 33 ps later than its aim (record tree-01).
 - Hold at FF has 4.4 ps of margin, so the cluster should time the block flat with its netlist and parasitics.
