@@ -51,12 +51,12 @@ The plan was reviewed before design work against the specification alone. Concre
      - The only ASAP7 flip-flop with a clear is DFFASRHQNx1 and no scan flip-flop has one. Swapping drops the reset, and not swapping leaves the flip-flop out of scan.
      - serious
      - Control state is reset synchronously from ``dce_reset_sync``, which alone uses DFFASRHQNx1 and stays out of the chains. Outputs are forced low from its output.
-     - the sign-off check ``equiv`` of route-03, the four-state simulation (``scripts/checks/four_state.sh``) of the RTL in ``make ci`` and of the routed netlist of route-03, and the scan shift simulation (``scripts/checks/scan_shift.sh``) of route-03 through all sixteen chains
+     - the sign-off check ``equiv`` of route-03, the four-state simulation (``scripts/checks/four_state.sh``) of the RTL in ``make ci`` and of the routed netlist of route-03, and the scan shift simulation (``scripts/checks/scan_shift.sh``) of route-03 through all sixteen chains, all three again on the release run route-05
    * - R9 Idle power at the slow corner
      - With worst-state leakage at SS and 100 C, LVT flip-flops and 16% to 32% SLVT leak 1.3 to 2.0 mW against 8 to 10 mW sustained, an idle ratio of 21% to 27%.
      - serious
      - The ratio is judged at SS and TT. RVT first for flip-flops, clock buffers and non-critical units, LVT only on the lerp, multiplier and column-sum cones, SLVT only where repair needs it, flavours recovered after routing, and the SRAM clock gated.
-     - ``scripts/power/idle_power.sh`` on bench tests ``workload``, ``idle`` and ``idle_started`` at SS and TT, in runs power-01 (placed), power-02 (route-01), power-03 (route-03, extracted) and route-04e (7.47% and 8.11% at SS, 5.02% and 5.68% at TT, extracted), and the SLVT share of route-04e (``scripts/checks/vt_share.tcl``, 1.17%)
+     - ``scripts/power/idle_power.sh`` on bench tests ``workload``, ``idle`` and ``idle_started`` at SS and TT, in runs power-01 (placed), power-02 (route-01), power-03 (route-03, extracted) and route-04e and route-05 (7.47% and 8.11% at SS, 5.02% and 5.68% at TT, extracted, in both), and the SLVT share of route-05 (``scripts/checks/vt_share.tcl``, 1.17%)
    * - R10 ``COLUMNS`` other than 4
      - ``psum_data`` is four INT32 lanes, but 32 x ``COLUMNS`` gives 96 or 160 bits and sums for output channels that do not exist.
      - serious
@@ -86,7 +86,7 @@ The plan was reviewed before design work against the specification alone. Concre
      - The ten-operand sum with a 32-bit adder takes about 670 ps, and a 100 um wire to an output queue at the east edge brings the stage to about 780 ps.
      - minor
      - The queue loads from the accumulator one cycle later and is placed beside the columns. A 22-bit adder sign-extended to INT32 is exact.
-     - setup at the slow corner in the sign-off of route-03 (+4.4 ps), whose worst paths are on the horizontal lerps, not on the column sum or the output queue
+     - setup at the slow corner in the sign-off of route-03 (+4.4 ps), whose worst paths are on the horizontal lerps, and in the release run route-05 (+15.3 ps), whose worst path runs from the window to the read network. Neither is on the column sum or the output queue
    * - C1 APB reset in mid-frame
      - The done of the frame running at the APB reset is taken as the done of the next frame.
      - serious

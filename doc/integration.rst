@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The engine is delivered as one hard macro, ``dce``, and the NPU holds two of them, one in each cluster. The cluster builds its own clock tree, power grid and timing around each engine from the views below, and needs nothing else from the block beyond the ports and registers of Interface. Every figure names its run. The release database is that of run route-04e. Its floorplan, pins and scan chains are those of route-03, which some tables below name.
+The engine is delivered as one hard macro, ``dce``, and the NPU holds two of them, one in each cluster. The cluster builds its own clock tree, power grid and timing around each engine from the views below, and needs nothing else from the block beyond the ports and registers of Interface. Every figure names its run. The release database is that of run route-05. Its floorplan, pins and scan chains are those of route-03, which some tables below name.
 
 Views
 -----
@@ -35,9 +35,9 @@ Views
 
 Every timing value in the models is taken from the flat netlist with its extracted parasitics and the derates of the constraints (0.95 and 1.05, and 0.90 and 1.10 on the line-buffer macros), so the integrator sets no derate on the ``dce`` cell. The setup and hold constraints of an input are scalars and hold for an ideal edge at the pin. Each output has two clock-to-output arcs over its load, one from its longest path for setup and one from its shortest path for hold. The second carries ``min_delay_flag`` and an ``sdf_cond`` of its own, because OpenSTA keeps only the first of two arcs with the same pins, type and conditions. Output pins have no capacitance in the models, since the tables include the wire inside the block. The reset ports ``core_rst_n`` and ``apb_rst_n`` and the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pins keep the nominal values that ``write_timing_model`` gives them.
 
-``make views-check`` reads the views back. Each model is timed alone against the port budgets of Interface, with the clock reaching the block's clock pin early by the insertion delay at the reference register below, and its port slacks must agree within 5 ps with those of the flat netlist (``dce.v`` with ``dce.spef``) in the same setting. On route-04e the largest difference was 0.02 ps at SS and 0.03 ps at FF (record views-03). The flat netlist is timed with one corner loaded, as the models are written, because the FF libraries give some cells unconditional arcs that the SS libraries lack (XOR2x2_ASAP7_75t_R), and OpenSTA drops them at FF when both corners are loaded.
+``make views-check`` reads the views back. Each model is timed alone against the port budgets of Interface, with the clock reaching the block's clock pin early by the insertion delay at the reference register below, and its port slacks must agree within 5 ps with those of the flat netlist (``dce.v`` with ``dce.spef``) in the same setting. In route-05 the largest difference was 0.02 ps at SS and 0.03 ps at FF. The flat netlist is timed with one corner loaded, as the models are written, because the FF libraries give some cells unconditional arcs that the SS libraries lack (XOR2x2_ASAP7_75t_R), and OpenSTA drops them at FF when both corners are loaded.
 
-The port budgets of the constraints count from the register nearest the mean clock arrival of its clock at both the slow and the fast corner. The standalone SDC of each mode names that register, which the project's own SDC finds on the routed tree. In route-04e these are the following clock pins.
+The port budgets of the constraints count from the register nearest the mean clock arrival of its clock at both the slow and the fast corner. The standalone SDC of each mode names that register, which the project's own SDC finds on the routed tree. In route-05 these are the following clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -197,9 +197,9 @@ Clocks
 
 ``core_clk`` (943 ps) and ``apb_clk`` (5 ns) are asynchronous. The block synchronizes every crossing itself, so the cluster needs no relation between the two clocks. Each clock has its own tree inside the block, starting at its pin on the south edge.
 
-The table gives the clock arrival at the clock pins inside the block, measured from the clock pin of the block, on the final database of route-04e with its extracted parasitics and the constraints' BUFx4 driver on the clock port. Each pin's arrival is taken midway between its early and its late arrival, so the 5% derates of the constraints cancel, and clock gates are not counted as sinks. ``scripts/report/clock_insertion.tcl`` makes the table one corner at a time, and the means agree with the clock arrivals of the sign-off report.
+The table gives the clock arrival at the clock pins inside the block, measured from the clock pin of the block, on the final database of route-05 with its extracted parasitics and the constraints' BUFx4 driver on the clock port. Each pin's arrival is taken midway between its early and its late arrival, so the 5% derates of the constraints cancel, and clock gates are not counted as sinks. ``scripts/report/clock_insertion.tcl`` makes the table one corner at a time, and the means agree with the clock arrivals of the sign-off report.
 
-.. list-table:: Clock insertion delay (route-04e)
+.. list-table:: Clock insertion delay (route-05)
    :header-rows: 1
 
    * - Clock pins
@@ -252,7 +252,7 @@ The table gives the clock arrival at the clock pins inside the block, measured f
      - 39.4
      - 1.7
 
-The cluster's tree must treat each clock pin of the block as a sink with the mean register arrival as its insertion delay (in route-04e, ``core_clk`` 400.8 ps at SS and 216.7 ps at FF, ``apb_clk`` 71.8 ps and 38.7 ps, with the BUFx4 driver of the constraints; the read-back of the views measures 356.8 ps and 201.4 ps for ``core_clk`` without it), and balance it against the cluster registers that exchange data with the block. The port budgets above assume exactly this balance. In route-04e the line-buffer macros are clocked 50.0 ps (SS) and 16.8 ps (FF) ahead of the register mean. They exchange no data with the cluster, so their earlier clock matters only inside the block, where sign-off has timed it.
+The cluster's tree must treat each clock pin of the block as a sink with the mean register arrival as its insertion delay (in route-05, ``core_clk`` 400.8 ps at SS and 216.7 ps at FF, ``apb_clk`` 71.8 ps and 38.7 ps, with the BUFx4 driver of the constraints; the read-back of the views measures 356.8 ps and 201.4 ps for ``core_clk`` without it), and balance it against the cluster registers that exchange data with the block. The port budgets above assume exactly this balance. In route-05 the line-buffer macros are clocked 50.0 ps (SS) and 16.8 ps (FF) ahead of the register mean. They exchange no data with the cluster, so their earlier clock matters only inside the block, where sign-off has timed it.
 
 Resets
 ------
@@ -322,7 +322,7 @@ The block has one supply (VDD) and one ground (VSS), both pins on M9. Each has n
 
 Each line-buffer macro has its own grid, joined from its M4 supply pins to the M5 straps that cross it.
 
-.. list-table:: Power figures (route-04e)
+.. list-table:: Power figures (route-05)
    :header-rows: 1
 
    * - Figure
@@ -364,4 +364,4 @@ The following figures rest on estimates rather than on a model of the silicon.
 Sign-off
 --------
 
-The release database is that of run route-04e: the routed database of route-04 (commit ``a8dc308``) with the timing ECO of commit ``3ffb325``. It gives SIGNOFF PASS with the release bars in both modes at the three corners, with +15.3 ps of setup slack at the slow corner and +4.4 ps of hold slack at the fast corner, and the project's own checks pass on it. The models of its own run failed the read-back (168.4 ps at SS, output hold of ``psum_valid``). The models are now written from the derated flat netlist, and on this database they agree with it within 0.03 ps at every port (record views-03). Hold inside the block has 4.4 ps of margin at FF, which flat timing at the cluster level must confirm. The README lists the targets against the measured figures.
+The release database is that of run route-05, one uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` of commit ``d4db21b`` from a clean checkout. It gives SIGNOFF PASS with the release bars in both modes at the three corners, with +15.3 ps of setup slack at the slow corner and +4.4 ps of hold slack at the fast corner. The project's own checks pass on it, and the views were built from it and read back without disagreement. Hold inside the block has 4.4 ps of margin at FF, which flat timing at the cluster level must confirm. The README lists the targets against the measured figures.

@@ -124,6 +124,16 @@ Every run uses ``core_clk`` at 943 ps. Setup figures are at the slow corner (SS,
      - 0 (router), 0 (sign-off deck beyond stock markers)
      - 9,642 (73,793 cells)
 
+   * - route-05
+     - ``d4db21b``, clean checkout, uninterrupted (release 1.0)
+     - GDS, timing ECO, full sign-off with the release bars (SIGNOFF PASS), own checks, views and read-back passed
+     - +15.3 (sign-off, SS)
+     - 0
+     - +4.4 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router), 0 (sign-off deck beyond stock markers)
+     - 9,642 (73,793 cells)
+
 Records
 -------
 
@@ -146,3 +156,4 @@ Records
    route_04
    route_04e
    views_03
+   route_05
