@@ -19,7 +19,7 @@ Verdict
    N/A  rebuilt frozen antenna levels faults
    SIGNOFF PASS dce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-With ``--release`` the check ``record`` compared the main figures with ``runs/signoff.csv``, then holding those of route-03, and all 18 lay within 2%. Because the command refuses ``--record`` with ``--release``, the figures were recorded afterwards by ``signoff run signoff/dce.toml -j 6 --record`` on the same database in the same checkout, which gave @@RECORD@@.
+With ``--release`` the check ``record`` compared the main figures with ``runs/signoff.csv``, then holding those of route-03, and all 18 lay within 2%. Because the command refuses ``--record`` with ``--release``, the figures were recorded afterwards by ``signoff run signoff/dce.toml -j 6 --record`` on the same database in the same checkout, which gave SIGNOFF PASS again (28 passed, with ``record`` not applicable since it writes rather than compares) and wrote its 16 figures: setup slack +15.334 ps, hold slack +4.41 ps, 9,641.78 um2 of cells, 395,740 um of wire and 53.86 mW, with the rest unchanged from route-03.
 
 Before repair the ECO found +6.79 ps of setup slack and -10.69 ps of hold slack on the extracted parasitics of the routed database. It changed 93 cells and routed the block again from its guides. Detailed routing ended with 0 violations without a DRT-1231 stop, so the retry was not used, and the antenna check found 0 net and 0 pin violations.
 

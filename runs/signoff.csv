@@ -2,16 +2,16 @@ name,figure,value
 dce,bench_cycles_per_pixel,32
 dce,bench_steady_from_ns,263.6
 dce,bench_steady_to_ns,8054.8
-dce,cell_area_um2,9639.42
+dce,cell_area_um2,9641.78
 dce,core_area_um2,28611.2
 dce,die_area_um2,30103
 dce,excepted_endpoints,128
 dce,exceptions,14
-dce,hold_slack_ns,0.004455
+dce,hold_slack_ns,0.00441
 dce,max_delays_ns,0.943
 dce,period_ns,0.943
-dce,power_mw,53.8698
-dce,setup_slack_ns,0.004414
+dce,power_mw,53.8567
+dce,setup_slack_ns,0.015334
 dce,synth_cells,70502
 dce,timed_endpoints,31082
-dce,wire_length_um,395504
+dce,wire_length_um,395740

@@ -8,7 +8,7 @@
 
 Release 1.0 is commit `d4db21b` and its run route-05. A clean checkout of that commit ran `make signoff SIGNOFF_FLAGS=--release` once, without interruption, from synthesis through the timing ECO to the views, and the make exited with status 0. On the final database `signoff run signoff/dce.toml --release` gives **SIGNOFF PASS** at level `dce` in both modes at the slow, typical and fast corners (29 checks passed), and no item is pending. The project's own checks pass on it: the four-state simulation, the scan shift through all 16 chains, the SLVT share, the floorplan and scan targets, and idle power on extracted parasitics in both idle cases. `make views` built the hand-off views from that database, and `make views-check` read them back without disagreement. Both timing models agree with the flat netlist at every port within 0.03 ps.
 
-**Release 1.0 is signed off.** The command refuses `--record` together with `--release`, so the figures of route-05 were written to `runs/signoff.csv` by a second run of the command, with `--record`, on the same database.
+**Release 1.0 is signed off.** The commits after `d4db21b` change only the documents and the run records in `runs/`. The command refuses `--record` together with `--release`, so the figures of route-05 were written to `runs/signoff.csv` by a second run of the command, with `--record`, on the same database.
 
 The RTL is frozen at commit `0dc7bbf` (see the plan, RTL freeze), and the outline is frozen at a die of 196.29 x 153.36 um.
 
