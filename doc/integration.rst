@@ -364,7 +364,7 @@ The following figures rest on estimates rather than on a model of the silicon.
 Revision 1.1
 ------------
 
-Release 1.1 implements revision 1.1 of Interface, which adds IRQ_STATUS.ABORT and IRQ_ENABLE.ABORT_EN. It is release 1.0 with an ECO in the APB registers, so ports, pins, the outline, the macros, the power grid and the clock trees are those of release 1.0, and every cell of release 1.0 stays in its place. The figures below are from the ECO database of run eco-abort-01.
+Release 1.1 implements revision 1.1 of Interface, which adds IRQ_STATUS.ABORT and IRQ_ENABLE.ABORT_EN. It is release 1.0 with an ECO in the APB registers, so ports, pins, the outline, the macros, the power grid and the clock trees are those of release 1.0, and every cell of release 1.0 stays in its place. The figures below are from the ECO database of run eco-abort-01. The release run of release 1.1, eco-abort-02 (commit ``58e0e65``), rebuilt that database from a clean checkout with the same DEF, apart from the checkout path in some net names, and with the same sign-off figures.
 
 .. list-table:: Changes from release 1.0
    :header-rows: 1

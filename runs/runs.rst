@@ -144,6 +144,16 @@ Every run uses ``core_clk`` at 943 ps. Setup figures are at the slow corner (SS,
      - 0 (router), 0 (sign-off deck beyond stock markers)
      - 9,646 (73,829 cells)
 
+   * - eco-abort-02
+     - ``58e0e65``, clean checkout (release 1.1)
+     - release run: release 1.0 flow, timing ECO, abort ECO, full sign-off of ``signoff/dce_abort.toml --release``, own checks, views
+     - +15.3 (sign-off, SS)
+     - 0
+     - +4.4 (sign-off, FF)
+     - 0 (global route of release 1.0); not run for the 78 nets of the ECO
+     - 0 (router), 0 (sign-off deck beyond stock markers)
+     - 9,646 (73,829 cells)
+
 Records
 -------
 
@@ -168,3 +178,4 @@ Records
    views_03
    route_05
    eco_abort_01
+   eco_abort_02

@@ -2,35 +2,37 @@
 
 `dce` is one deformable convolution engine of the NPU cluster, implemented as a flat ASAP7 hard macro. It computes a 3x3 deformable convolution on signed INT8 feature maps, 8 input channels by 16 output channels per pass, with bilinear sampling at per-tap offsets of up to two pixels. Features, offsets and weights arrive on valid/ready streams and four INT32 partial sums leave per beat. It holds eight fakeram_256x64 line-buffer macros, a 7x7x8 window in flip-flops, nine interpolators and four MAC columns, and runs at `core_clk` = 943 ps (1.06 GHz) with an APB register port on `apb_clk` (200 MHz, asynchronous).
 
-<img src="runs/route_05.png" width="360" alt="routed dce: line-buffer macros in the west corners, window and interpolators in the strip between them, MAC columns in the east half">
+<img src="runs/eco_abort_02.png" width="360" alt="routed dce of release 1.1: line-buffer macros in the west corners, window and interpolators in the strip between them, MAC columns in the east half, the abort ECO cells in magenta at the south edge">
 
 ## Release 1.1
 
 Release 1.1 implements revision 1.1 of Interface, which adds the abort interrupt (IRQ_STATUS.ABORT and IRQ_ENABLE.ABORT_EN), as a functional ECO on the final database of release 1.0. The RTL and testbench changes are the patch `eco/abort/abort.patch`, which make applies to a copy of the frozen sources, and the ECO adds two scan flip-flops and 42 gates beside the APB registers, removes 8 gates and moves no cell. Its configuration is `signoff/dce_abort.toml`, under the same limits, with a `[frozen]` table and goals on the cells and nets that the ECO may touch.
 
-**Release 1.1 is not signed off.** Its release run, one uninterrupted `make signoff` of a named commit from a clean checkout, has not been made, so no commit is named as release 1.1 yet. The development run eco-abort-01 made the ECO on the release 1.0 databases of route-05 and gives SIGNOFF PASS with `signoff/dce_abort.toml` in both modes at the three corners, and the project's own checks pass on its database. `make views` built the hand-off views of that database, and `make views-check` read them back without disagreement (both models within 0.03 ps of the flat netlist). The figures below are from that run.
+Release 1.1 is commit `58e0e65` and its run eco-abort-02. A clean checkout of that commit with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release` once, without interruption: the release 1.0 flow to GDS, the timing ECO, the abort ECO with its fill, report and GDS, the sign-off, the project's own checks, the views and their read-back, and the make exited with status 0. On the abort database `signoff run signoff/dce_abort.toml --release` gives **SIGNOFF PASS** at level `dce` in both modes at the slow, typical and fast corners (30 checks passed, `frozen` and the ECO goals among them), and no item is pending. The project's own checks pass on it: the four-state simulation, the scan shift through all 16 chains (chain 15 has 56 flip-flops), the SLVT share, the floorplan and scan targets, and idle power on extracted parasitics in both idle cases at SS and TT. `make views` built the hand-off views of that database, and `make views-check` read them back without disagreement (both models within 0.03 ps of the flat netlist).
+
+**Release 1.1 is signed off.** The run rebuilt the release 1.0 database and the abort ECO with the same DEF as the development runs route-05 and eco-abort-01, and every sign-off figure but the RTL simulation time equals that of eco-abort-01, whose `--record` run wrote the `dce_abort` rows of `runs/signoff.csv`. Commits after `58e0e65` change documents and records only. The figures below are from eco-abort-02.
 
 ## Targets
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at 943 ps, SS, 5% OCV, 28 ps uncertainty | slack >= 0 | +15.3 ps (func), +681.9 ps (shift) | eco-abort-01 |
-| Hold, 8 ps uncertainty, at FF and SS | slack >= 0 | +4.4 ps at FF, +18.6 ps at SS | eco-abort-01 |
-| Port budgets (feature 425, offsets 380, weights 470, outputs 425 ps, APB 2.5 ns) | met in both modes | met, port register skew 37.1 ps (sign-off limit 47.2 ps) | eco-abort-01 |
-| Throughput | at most 32 cycles per pixel | 32 | eco-abort-01, bench workload |
-| SLVT share | at most 32% of cells | 1.17% | eco-abort-01, `scripts/checks/vt_share.tcl` |
-| Standard-cell idle power, clock running, no valid input | at most 15% of the workload's, SS and TT | 7.47% (`idle`) and 8.12% (`idle_started`) at SS, 5.02% and 5.69% at TT, on extracted parasitics | eco-abort-01, `scripts/power/idle_power.sh` |
-| Static IR drop, 3 mW per accessed line-buffer macro (an estimate) | within 3% per rail | 1.17% (8.2 mV) | eco-abort-01 |
-| Outline | about 1.3:1 at 52%, frozen at RTL freeze (die at most 30,104 um2) | die 196.29 x 153.36 um (30,103 um2), core 1.29:1, 52.0% at floorplan, 53.7% final | eco-abort-01 |
-| Placed cells | about 50,000 (an estimate) | 73,829 (planned size corrected to about 74,000 in the plan) | eco-abort-01 |
-| Line-buffer macros | eight fakeram_256x64 | eight, four on the north and four on the south edge of the west half | eco-abort-01 |
-| Routing layers | signals on M1 to M7, M8 and M9 power only | 0 nets above M7, supplies on M9 | eco-abort-01 |
-| Scan | full scan, 16 chains, shift at 100 MHz | 16 chains with 7,364 flip-flops flushed by simulation (chain 15 has 56), shift mode timed at 10 ns | eco-abort-01, `scripts/checks/scan_shift.sh` |
-| Control outputs after reset | never unknown | 16 of 16 known (four-state simulation of the routed netlist) | eco-abort-01, `scripts/checks/four_state.sh` |
-| DRC, LVS | clean (no class beyond a stock block's) | clean, 0 router violations | eco-abort-01 |
-| Clock-pin slew at TT | at most 60 ps (sign-off limit for ASAP7) | 51.2 ps | eco-abort-01 |
-| Power on the workload at TT | no limit | 53.9 mW (26.4 mW macros, 1.08 mW leakage) | eco-abort-01 |
-| ECO extent (goals of the release 1.1 configuration) | 44 cells added, 8 removed, none moved, 96 nets rerouted at most | 44 added, 8 removed, 0 moved, 87 nets rerouted | eco-abort-01 |
+| Setup at 943 ps, SS, 5% OCV, 28 ps uncertainty | slack >= 0 | +15.3 ps (func), +681.9 ps (shift) | eco-abort-02 |
+| Hold, 8 ps uncertainty, at FF and SS | slack >= 0 | +4.4 ps at FF, +18.6 ps at SS | eco-abort-02 |
+| Port budgets (feature 425, offsets 380, weights 470, outputs 425 ps, APB 2.5 ns) | met in both modes | met, port register skew 37.1 ps (sign-off limit 47.2 ps) | eco-abort-02 |
+| Throughput | at most 32 cycles per pixel | 32 | eco-abort-02, bench workload |
+| SLVT share | at most 32% of cells | 1.17% | eco-abort-02, `scripts/checks/vt_share.tcl` |
+| Standard-cell idle power, clock running, no valid input | at most 15% of the workload's, SS and TT | 7.47% (`idle`) and 8.12% (`idle_started`) at SS, 5.02% and 5.69% at TT, on extracted parasitics | eco-abort-02, `scripts/power/idle_power.sh` |
+| Static IR drop, 3 mW per accessed line-buffer macro (an estimate) | within 3% per rail | 1.17% (8.2 mV) | eco-abort-02 |
+| Outline | about 1.3:1 at 52%, frozen at RTL freeze (die at most 30,104 um2) | die 196.29 x 153.36 um (30,103 um2), core 1.29:1, 52.0% at floorplan, 53.7% final | eco-abort-02 |
+| Placed cells | about 50,000 (an estimate) | 73,829 (planned size corrected to about 74,000 in the plan) | eco-abort-02 |
+| Line-buffer macros | eight fakeram_256x64 | eight, four on the north and four on the south edge of the west half | eco-abort-02 |
+| Routing layers | signals on M1 to M7, M8 and M9 power only | 0 nets above M7, supplies on M9 | eco-abort-02 |
+| Scan | full scan, 16 chains, shift at 100 MHz | 16 chains with 7,364 flip-flops flushed by simulation (chain 15 has 56), shift mode timed at 10 ns | eco-abort-02, `scripts/checks/scan_shift.sh` |
+| Control outputs after reset | never unknown | 16 of 16 known (four-state simulation of the routed netlist) | eco-abort-02, `scripts/checks/four_state.sh` |
+| DRC, LVS | clean (no class beyond a stock block's) | clean, 0 router violations | eco-abort-02 |
+| Clock-pin slew at TT | at most 60 ps (sign-off limit for ASAP7) | 51.2 ps | eco-abort-02 |
+| Power on the workload at TT | no limit | 53.9 mW (26.4 mW macros, 1.08 mW leakage) | eco-abort-02 |
+| ECO extent (goals of the release 1.1 configuration) | 44 cells added, 8 removed, none moved, 96 nets rerouted at most | 44 added, 8 removed, 0 moved, 87 nets rerouted | eco-abort-02 |
 
 ## Release 1.0
 
@@ -40,24 +42,23 @@ Release 1.0 is commit `d4db21b` and its run route-05. A clean checkout of that c
 
 The RTL is frozen at commit `0dc7bbf` (see the plan, RTL freeze), and the outline is frozen at a die of 196.29 x 153.36 um.
 
-The figures of release 1.0 are in its record, `runs/route_05.rst`, and in `runs/signoff.csv`. Release 1.0 is still built and signed off by its own target, `make signoff-1.0`. With the shared sections moved out of its configuration, `signoff run signoff/dce.toml` on the route-05 database gave SIGNOFF PASS again (29 passed, `record` within 2% of route-05).
+The figures of release 1.0 are in its record, `runs/route_05.rst`, and in `runs/signoff.csv`. Release 1.0 is still built and signed off by its own target, `make signoff-1.0`: the release run of `58e0e65` rebuilt its final database with the same DEF as route-05, and `make signoff-1.0` of that commit on the same database (without `--release`) exited with status 0, with SIGNOFF PASS from `signoff/dce.toml` (29 passed, `record` within 2% of route-05), the own checks passing and the views of release 1.0 read back (record eco-abort-02).
 
 ## Closed and open
 
-Closed in route-05 for release 1.0, and again in eco-abort-01 for the ECO database: setup, hold, port budgets and skew, slew, capacitance and fanout, clock slew, IR drop, DRC, LVS, antennas (the router's check, as the kit gives the sign-off no antenna rules), equivalence, clock-domain crossings, the testbench on RTL and netlists with 100% coverage and mutants, the idle-power limit in both idle cases on extracted parasitics, SLVT share, the floorplan and scan targets, the frozen outline, and the hand-off views with their read-back. The ECO database also keeps the ports, pins, pin order, outline, placement and clock tree of release 1.0, apart from the listed cells.
+Closed in route-05 for release 1.0, and again in eco-abort-02 for release 1.1: setup, hold, port budgets and skew, slew, capacitance and fanout, clock slew, IR drop, DRC, LVS, antennas (the router's check, as the kit gives the sign-off no antenna rules), equivalence, clock-domain crossings, the testbench on RTL and netlists with 100% coverage and mutants, the idle-power limit in both idle cases on extracted parasitics, SLVT share, the floorplan and scan targets, the frozen outline, and the hand-off views with their read-back. The ECO database also keeps the ports, pins, pin order, outline, placement and clock tree of release 1.0, apart from the listed cells.
 
 Open, with none of them failing a check:
 
-- The release run of release 1.1 has not been made.
 - A core reset pulse shorter than about one `apb_clk` period that ends just after a start write lets the core take the request that the APB side cancels (Design review, E7), in release 1.0 as well. The fix is a change in the core's start handshake and is not part of this ECO. Until then the cluster holds `core_rst_n` for at least 15 ns, a bound found by reasoning and not simulated.
 - A second draw of mutants (`--seed 2`) on the release 1.1 bench catches 29 of 30 and 19 of 20. The two survivors change no port under the sign-off's simulator: a shift-amount bit in the read network, whose out-of-range index Verilator folds back onto the unchanged byte where four-state semantics would give X, and the reset value of the sequencer's row counter, which is overwritten when a frame is taken, before any use.
 - The worst setup path runs from the row 3 channel gate of the window, whose branch stays 33 ps later than its aim (record tree-01). Setup at SS has 15.3 ps of margin.
 - Hold at FF has 4.4 ps of margin, so the cluster should time the block flat with its netlist and parasitics.
-- The timing ECO's detailed router can stop with DRT-1231 on an unchanged scan-enable pin of a mirrored window flip-flop (route-03, route-04). The timing ECO routes from the guides without old wires and keeps its retry (record eco-01), and the abort ECO keeps the same retry. Neither stopped in route-05 or eco-abort-01.
+- The timing ECO's detailed router can stop with DRT-1231 on an unchanged scan-enable pin of a mirrored window flip-flop (route-03, route-04). The timing ECO routes from the guides without old wires and keeps its retry (record eco-01), and the abort ECO keeps the same retry. Neither stopped in route-05, eco-abort-01 or eco-abort-02.
 - The read-back leaves out the reset ports and the clock-tree-path arcs of the clock pins, whose model arcs stay nominal, and input slews other than an ideal edge (record views-03).
 - Paths through the line-buffer macros rest on a typical-only timing view with a doubled derate, and their 3 mW in the IR and power analysis is an estimate (Integration, Estimates).
 
-The run records, with their commits, are in `runs/` (`runs/runs.rst`), with report excerpts of the release 1.0 run in `runs/route_05_excerpts.txt` and the ECO in `runs/eco_abort_01.rst`.
+The run records, with their commits, are in `runs/` (`runs/runs.rst`), with report excerpts of the release 1.0 run in `runs/route_05_excerpts.txt`, the ECO's development record in `runs/eco_abort_01.rst`, and the release 1.1 run in `runs/eco_abort_02.rst` with its excerpts in `runs/eco_abort_02_excerpts.txt`.
 
 ## Tools
 
