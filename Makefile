@@ -60,7 +60,7 @@ route-image:
 	openroad -python -exit scripts/layout_image.py $(FINAL)/6_final.odb build/flow/dce_route.png
 
 clean:
-	rm -rf build/flow build/stamps build/abort
+	rm -rf build/flow build/stamps build/abort build/start
 
 # checks of our own on the placed design
 check-floorplan:
@@ -69,14 +69,14 @@ check-floorplan:
 idle-power:
 	THREADS=8 scripts/power/idle_power.sh $(RESULTS)/3_place.odb build/power/placed
 
-# continuous integration: function, with the release 1.1 bench on its patched copy,
+# continuous integration: function, with the release 1.2 bench on its patched copy,
 # lint, the flow through global placement and the early sign-off of its database
 SIGNOFF_JOBS ?= 8
 
 ci:
 	signoff run signoff/dce.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
-	$(MAKE) --no-print-directory abort-source
-	signoff run signoff/dce_abort.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-abort
+	$(MAKE) --no-print-directory start-source
+	signoff run signoff/dce_start.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-start
 	scripts/lint_columns.sh
 	scripts/checks/four_state.sh
 	$(MAKE) --no-print-directory ci-place
@@ -86,42 +86,42 @@ ci:
 
 .PHONY: check-floorplan idle-power ci
 
-# Release 1.0 from a clean checkout: flow to GDS with the timing ECO, the sign-off
-# command, the checks of our own on the final database, and the hand-off views read
-# back. Every step runs, and the target fails if any of them failed.
+# The sign-off command, the checks of our own on a final database and its hand-off
+# views read back. Every step runs, and the target fails if any of them failed.
+# Arguments: configuration, final database folder, patched sources (none for release
+# 1.0) and the suffix of the views folders.
+define release_checks
+	status=0; \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(1) || status=1; \
+	$(if $(3),DESIGN_JSON=$(3)/design.json) scripts/checks/four_state.sh $(2)/6_final.v || status=1; \
+	scripts/checks/scan_shift.sh $(2)/6_final.odb || status=1; \
+	DATABASE=$(2)/6_final.odb openroad -exit -no_init scripts/checks/vt_share.tcl || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(2)/6_final.odb || status=1; \
+	$(if $(3),BENCH=$(3)/tb/dce_tb.sv) PARASITICS=extracted THREADS=8 \
+		scripts/power/idle_power.sh $(2)/6_final.odb build/power/$(1) || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_FINAL=$(2) VIEWS_DIR=build/views$(4) || status=1; \
+	$(MAKE) --no-print-directory views-check VIEWS_DIR=build/views$(4) VIEWS_CHECK_DIR=build/views-check$(4) || status=1; \
+	exit $$status
+endef
+
+# Release 1.0: flow to GDS with the timing ECO. Release 1.1: the abort ECO on it.
+# Release 1.2, the default: the start ECO on release 1.1. Each rebuilds the releases
+# below it from a clean checkout.
 signoff-1.0: eco
-	status=0; \
-	signoff run signoff/dce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dce || status=1; \
-	scripts/checks/four_state.sh $(FINAL)/6_final.v || status=1; \
-	scripts/checks/scan_shift.sh $(FINAL)/6_final.odb || status=1; \
-	DATABASE=$(FINAL)/6_final.odb openroad -exit -no_init scripts/checks/vt_share.tcl || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL)/6_final.odb || status=1; \
-	PARASITICS=extracted THREADS=8 scripts/power/idle_power.sh $(FINAL)/6_final.odb build/power/final || status=1; \
-	$(MAKE) --no-print-directory views VIEWS_FINAL=$(FINAL) VIEWS_DIR=build/views-1.0 || status=1; \
-	$(MAKE) --no-print-directory views-check VIEWS_DIR=build/views-1.0 VIEWS_CHECK_DIR=build/views-check-1.0 || status=1; \
-	exit $$status
+	$(call release_checks,dce,$(FINAL),,-1.0)
 
-# Release 1.1 from a clean checkout: release 1.0's database and timing ECO, the abort
-# ECO on it, then the same sign-off, checks and views for the ECO database.
-signoff: abort
-	status=0; \
-	signoff run signoff/dce_abort.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dce_abort || status=1; \
-	DESIGN_JSON=$(ABORT_SOURCE)/design.json scripts/checks/four_state.sh $(ABORT)/6_final.v || status=1; \
-	scripts/checks/scan_shift.sh $(ABORT)/6_final.odb || status=1; \
-	DATABASE=$(ABORT)/6_final.odb openroad -exit -no_init scripts/checks/vt_share.tcl || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(ABORT)/6_final.odb || status=1; \
-	BENCH=$(ABORT_SOURCE)/tb/dce_tb.sv PARASITICS=extracted THREADS=8 \
-		scripts/power/idle_power.sh $(ABORT)/6_final.odb build/power/abort || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory views-check || status=1; \
-	exit $$status
+signoff-1.1: abort
+	$(call release_checks,dce_abort,$(ABORT),$(ABORT_SOURCE),-1.1)
 
-.PHONY: signoff-1.0 signoff
+signoff: start
+	$(call release_checks,dce_start,$(START),$(START_SOURCE))
 
-# hand-off views of the release 1.1 database: the timing model at each corner in a
+.PHONY: signoff-1.0 signoff-1.1 signoff
+
+# hand-off views of the release 1.2 database: the timing model at each corner in a
 # session of its own, the layout abstract, standalone constraints by mode, and the
 # GDS, netlist and parasitics as the flow wrote them
-VIEWS_FINAL ?= $(ABORT)
+VIEWS_FINAL ?= $(START)
 VIEWS_DIR ?= build/views
 VIEWS = VIEWS_DB=$(VIEWS_FINAL)/6_final.odb VIEWS_SPEF=$(VIEWS_FINAL)/6_final.spef VIEWS_DIR=$(abspath $(VIEWS_DIR))
 
@@ -161,36 +161,53 @@ eco-run:
 
 .PHONY: eco eco-run
 
-# Release 1.1 adds the abort interrupt as a functional ECO on the final database of
-# release 1.0. The patch in eco/abort is applied to a copy of the frozen sources, the
-# copy is synthesized as the flow does, and the changed registers' cones go into the
-# database (flow variant abort), followed by the flow's final report and GDS.
+# Functional ECOs, each a flow variant of its own on the final database of the release
+# before it. Release 1.1 adds the abort interrupt (abort) on release 1.0, and release
+# 1.2 the reset token of the start handshake (start) on release 1.1. The patches are
+# applied to a copy of the frozen sources, the copy is synthesized as the flow does,
+# the changed registers' cones go into the database, and fill, the flow's final
+# report and GDS follow as a stage of their own.
 ABORT = $(CURDIR)/build/flow/results/asap7/dce/abort
 ABORT_SOURCE = build/abort/src
-ABORT_NETLIST = build/abort/netlist
+START = $(CURDIR)/build/flow/results/asap7/dce/start
+START_SOURCE = build/start/src
 
-abort-source:
-	python3 scripts/eco/source.py eco/abort/abort.patch $(ABORT_SOURCE)
+abort_PATCHES = eco/abort/abort.patch
+abort_BEFORE = $(RESULTS)/1_2_yosys.v rtl
+abort_DATABASE = $(FINAL)
+start_PATCHES = eco/abort/abort.patch eco/start/start.patch
+start_BEFORE = $(CURDIR)/build/abort/netlist/eco.v $(ABORT_SOURCE)/rtl
+start_DATABASE = $(ABORT)
+start_RENAME = ECO_RENAME=1
 
-abort-synth: abort-source
-	$(STAGE) abort_synth -- $(ORFS) FLOW_VARIANT=abort synth \
-		VERILOG_FILES='$(addprefix $(CURDIR)/,$(shell jq -r '.files[]' design.json | sed 's|^|$(ABORT_SOURCE)/|'))'
+ECO_VARIANTS = abort start
+ECO_RESULTS = $(CURDIR)/build/flow/results/asap7/dce/$*
+
+$(addsuffix -source,$(ECO_VARIANTS)): %-source:
+	python3 scripts/eco/source.py $($*_PATCHES) build/$*/src
+
+$(addsuffix -synth,$(ECO_VARIANTS)): %-synth: %-source
+	$(STAGE) $*_synth -- $(ORFS) FLOW_VARIANT=$* synth \
+		VERILOG_FILES='$(addprefix $(CURDIR)/,$(shell jq -r '.files[]' design.json | sed 's|^|build/$*/src/|'))'
 
 abort-eco: abort-synth eco
-	$(STAGE) abort_eco -- $(MAKE) --no-print-directory abort-eco-run
+start-eco: start-synth abort
 
-abort-eco-run:
-	python3 scripts/eco/cones.py $(RESULTS)/1_2_yosys.v $(ABORT)/1_2_yosys.v rtl $(ABORT_SOURCE)/rtl $(ABORT_NETLIST)
-	$(ORFS) FLOW_VARIANT=abort run RUN_SCRIPT=$(CURDIR)/flow/eco_abort.tcl RUN_LOG_NAME_STEM=6_0_eco_abort \
-		ECO_SOURCE=$(FINAL) ECO_CONES=$(CURDIR)/$(ABORT_NETLIST)/cones.tcl
+$(addsuffix -eco,$(ECO_VARIANTS)): %-eco:
+	$(STAGE) $*_eco -- $(MAKE) --no-print-directory $*-eco-run
 
-# fill, the flow's final report and GDS, from the saved ECO database
-abort: abort-eco
-	$(STAGE) abort_final -- $(MAKE) --no-print-directory abort-final-run
+$(addsuffix -eco-run,$(ECO_VARIANTS)): %-eco-run:
+	python3 scripts/eco/cones.py $(firstword $($*_BEFORE)) $(ECO_RESULTS)/1_2_yosys.v $(lastword $($*_BEFORE)) \
+		build/$*/src/rtl build/$*/netlist $*_eco
+	$($*_RENAME) $(ORFS) FLOW_VARIANT=$* run RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco_$* \
+		ECO_SOURCE=$($*_DATABASE) ECO_CONES=$(CURDIR)/build/$*/netlist/cones.tcl
 
-abort-final-run:
-	$(ORFS) FLOW_VARIANT=abort run RUN_SCRIPT=$(CURDIR)/flow/eco_abort_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_abort_fill
-	cp $(FINAL)/6_1_fill.sdc $(ABORT)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=abort do-6_report do-gds
+$(ECO_VARIANTS): %: %-eco
+	$(STAGE) $*_final -- $(MAKE) --no-print-directory $*-final-run
 
-.PHONY: abort-source abort-synth abort-eco abort-eco-run abort abort-final-run
+$(addsuffix -final-run,$(ECO_VARIANTS)): %-final-run:
+	$(ORFS) FLOW_VARIANT=$* run RUN_SCRIPT=$(CURDIR)/flow/eco_function_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_$*_fill
+	cp $($*_DATABASE)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$* do-6_report do-gds
+
+.PHONY: $(foreach step,-source -synth -eco -eco-run -final-run,$(addsuffix $(step),$(ECO_VARIANTS))) $(ECO_VARIANTS)

@@ -1,7 +1,7 @@
 Interface
 =========
 
-The engine takes a feature map, per-pixel sampling offsets and weights as three valid/ready streams, and returns the partial sums of a 3x3 deformable convolution as a fourth. It is configured and started over APB. The stream ports are timed by ``core_clk`` and the APB port by ``apb_clk``, which are asynchronous to each other. This document gives everything that is visible at the ports and registers in revision 1.1 (see Revisions), and is the reference for the testbench and the reference model.
+The engine takes a feature map, per-pixel sampling offsets and weights as three valid/ready streams, and returns the partial sums of a 3x3 deformable convolution as a fourth. It is configured and started over APB. The stream ports are timed by ``core_clk`` and the APB port by ``apb_clk``, which are asynchronous to each other. This document gives everything that is visible at the ports and registers in revision 1.2 (see Revisions), and is the reference for the testbench and the reference model.
 
 Ports
 -----
@@ -228,7 +228,7 @@ Registers
      - STATUS
      - R
      - 0
-     - bit 0 BUSY: a frame is requested or running. Bit 1 CORE_RESET: the APB side sees the core in reset
+     - bit 0 BUSY: a frame is requested or running. Bit 1 CORE_RESET: the APB side holds a core reset that it has not yet acknowledged
    * - 0x008
      - SIZE
      - RW
@@ -261,18 +261,24 @@ Every stream carries exactly the beats of one frame between the start and the en
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously to its own clock, two cycles after the pin is released. Each side also watches the other side's reset through a synchronizer. A pulse on either reset pin of any width is seen by both sides, because the watching side holds it until its own clock has sampled it.
+Each reset is asserted asynchronously and released synchronously to its own clock, two cycles after the pin is released. A pulse on either reset pin must last at least 1.3 ns (see `Minimum reset pulse`_), both clocks must run while it is asserted, and ``core_clk`` must be at least as fast as ``apb_clk``. The core sees an APB reset through a synchronizer on ``core_clk``.
+
+The APB side learns of a core reset from the core itself. The core keeps a reset token, which a core reset sets to differ from the acknowledgement that the APB side returns, and the token and the acknowledgement each cross through a synchronizer. The APB side sees the core reset in the first ``apb_clk`` cycle in which the synchronized token differs from its acknowledgement. It acknowledges the reset by copying the token, at the earliest one cycle later and not before a synchronizer of its own on ``core_rst_n`` shows the pin released. The core takes no start request after a reset until the acknowledgement has reached it, so a request that the APB side cancels for a core reset is never taken. STATUS.CORE_RESET reads 1 from the cycle in which the APB side sees the core reset until the acknowledgement, which is about three ``apb_clk`` cycles after ``core_rst_n`` is asserted to about five after it is released.
+
+A second core reset that begins shortly before the APB side acknowledges the first, and ends before that acknowledgement reaches the core, leaves the token as the first reset set it. The two are then seen as one reset: STATUS.CORE_RESET does not read 1 again, and a start held from the first reset runs. The core was waiting for the acknowledgement during the second reset, so it held no request and no frame that the second reset could lose.
+
+Every start written while BUSY is 0 ends in exactly one of two ways, for every reset pulse of at least the minimum width and at any phase against the write and both clocks. Either the frame runs and DONE is set, or ABORT is set. When ABORT is set for a request that the core had not taken, no stream ready rises for it and no partial sum leaves for it. BUSY reads 1 from the write until DONE or ABORT is set, and never reads 0 while a frame runs. An APB reset ends a start differently (see `APB reset alone`_).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 Asserting ``core_rst_n`` forces ``feat_ready``, ``offs_ready``, ``wgt_ready`` and ``psum_valid`` low at once. The running frame is aborted, and the skid buffers, the pipeline and both queues are emptied. Beats already accepted are lost and no further partial sums of that frame appear. The four stream partners in the cluster share ``core_rst_n``, so every stream restarts at a frame boundary.
 
-The APB registers SIZE, IRQ_STATUS and IRQ_ENABLE keep their values. While the APB side sees the core in reset, STATUS.CORE_RESET reads 1. When the APB side first sees the core reset, it clears BUSY and cancels a start request that the core has not yet taken, without setting IRQ_STATUS.DONE. A frame-done handshake that the APB side has already received is kept.
+The APB registers SIZE, IRQ_STATUS and IRQ_ENABLE keep their values. When the APB side sees the core reset, it clears BUSY and cancels a start request that the core has not yet taken, without setting IRQ_STATUS.DONE. A frame-done handshake that the APB side has already received is kept.
 
 If BUSY is 1 in the ``apb_clk`` cycle in which the APB side first sees the core reset, IRQ_STATUS.ABORT is set at the end of that cycle, at the same edge that clears BUSY. A request or frame that is cancelled this way therefore always ends with an interrupt when ABORT_EN is set. ABORT is not set when BUSY is 0 in that cycle, which covers an idle block and a frame whose done the APB side has already received. A core reset that stays asserted sets ABORT once, so a clearing write during the reset leaves it clear. If a frame done and the core reset reach the APB side in the same cycle, the reset wins: BUSY is cleared, ABORT is set and DONE is not. Note that a frame whose last partial-sum beat has been transferred, but whose done has not yet reached the APB side, also ends with ABORT and without DONE, although all its partial sums were delivered.
 
-A start written while STATUS.CORE_RESET is 1 is accepted as usual (BUSY becomes 1) and is held until the APB side sees the core leave reset. It is then sent to the core and runs normally, and ABORT is not set for it. This includes a start written in the cycle in which the APB side first sees the reset while BUSY is 0. Only requests written before that cycle are cancelled, including one written after ``core_rst_n`` was asserted but while STATUS.CORE_RESET still read 0.
+A start written while STATUS.CORE_RESET is 1 is accepted as usual (BUSY becomes 1) and is held until the APB side has acknowledged the reset. It is sent to the core once STATUS.CORE_RESET has read 0 for one cycle, and runs normally, and ABORT is not set for it. This includes a start written in the cycle in which the APB side sees the reset while BUSY is 0. Only requests written before that cycle are cancelled. These include one written after ``core_rst_n`` was asserted but while STATUS.CORE_RESET still read 0, and one written just before or during a pulse that has already ended when the request would reach the core.
 
 After ``core_rst_n`` is released the stream ready outputs stay low until a frame is started. A valid beat offered in the first cycle after the release is therefore simply held by its source.
 
@@ -286,6 +292,15 @@ If the core is still in reset when the APB reset ends, the APB side sees the cor
 A start request raised in the few ``core_clk`` cycles before the APB reset is seen by the core may or may not be taken. If it is taken, that frame runs like the frame above, without a done. Software that resets the APB side must therefore be prepared either to run that frame's streams or to reset the core as well.
 
 An APB transfer started in the first cycle after ``apb_rst_n`` is released is completed with wait states once the release has been synchronized.
+
+An APB reset clears the acknowledgement. If the APB side's synchronizer on ``core_rst_n`` shows the core in reset when the APB reset ends, STATUS.CORE_RESET reads 1 from the first cycle and a start written then is held until the core reset has been acknowledged, as above. If the core is not in reset but its token is 1, the APB side sees a core reset at once, with BUSY at 0 and without ABORT, and acknowledges it two cycles later, so STATUS.CORE_RESET reads 1 for the first two cycles after an APB reset alone, and a start written in them is held for those cycles and then sent. A core reset during an APB reset sets the token to 0. The token and the acknowledgement therefore leave any reset known, once the core has been in reset for three ``core_clk`` cycles after both pins were asserted.
+
+Minimum reset pulse
+~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` clears the first and presets the second flip-flop of the ``core_clk`` reset synchronizer, and does the same to the ``apb_clk`` synchronizer through which the APB side sees the pin released. Both are DFFASRHQNx1. At the slow corner the library gives their clear and preset pins a minimum pulse width of 50 to 63 ps at a 40 ps transition, rising to 321 ps at 320 ps, the largest transition that sign-off allows on any pin. The constraints bound every path from a reset pin to its synchronizers to one ``core_clk`` period (943 ps) without a hold check, so one edge of a pulse can reach a synchronizer up to 943 ps later than the other. A pulse of 943 + 321 = 1,264 ps at the pin therefore meets the cells' minimum, and 1.3 ns is required. The same holds for ``apb_rst_n``.
+
+Only the ``core_clk`` synchronizer decides a core reset. A pulse that it takes resets the whole core and reaches the APB side through the token, and a pulse of the minimum width always resets it. The ``apb_clk`` synchronizer only delays the acknowledgement until the pin is released, so a pulse that it misses changes no outcome.
 
 Outcome in each handshake phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,8 +320,12 @@ Outcome in each handshake phase
      - request cancelled, BUSY cleared, DONE not set
      - set
      - request dropped with the registers. If the core took it in the last cycles before it saw the reset, that frame runs without a done
+   * - Start written, core reset pulse ended before the request reaches the core
+     - request cancelled when the APB side sees the reset. The core waits for the acknowledgement and never takes it. BUSY cleared, DONE not set
+     - set
+     - as the row above
    * - Start written during the core reset
-     - request held, sent after the core leaves reset, frame runs normally
+     - request held, sent after the APB side has acknowledged the reset, frame runs normally
      - not set
      - (not applicable: the write needs the APB side out of reset)
    * - Frame running
@@ -339,5 +358,9 @@ Revisions
      - first release
    * - 1.1
      - IRQ_STATUS.ABORT, IRQ_ENABLE.ABORT_EN and the abort term of ``apb_irq``. No port, clock, mode or other register changes
+   * - 1.2
+     - The core reports each reset to the APB side with a token and takes no start request until the APB side has acknowledged it. STATUS.CORE_RESET reads 1 until the acknowledgement, and for two cycles after an APB reset alone when the token is 1. Reset pulses of at least 1.3 ns on both pins, and ``core_clk`` at least as fast as ``apb_clk``. No port, clock, mode or register field changes
 
 In revision 1.0 a core reset that cancels a requested or running frame clears BUSY and raises no interrupt, so software that waits for DONE after a start waits for ever if the core is reset in between. Bits 1 of IRQ_STATUS and IRQ_ENABLE read 0 in revision 1.0 and writes to them are ignored. Software written for revision 1.0 that writes 0 to bit 1 of IRQ_ENABLE sees no change in ``apb_irq``. A driver that writes ones to the unused bits of IRQ_ENABLE sets ABORT_EN in revision 1.1, and its interrupt stays high after an abort until it clears IRQ_STATUS.ABORT, so such a driver must be updated.
+
+In revisions 1.0 and 1.1 the APB side learns of a core reset only through its own synchronizer on ``core_rst_n``, and STATUS.CORE_RESET follows that synchronizer. A start written while BUSY is 0, followed by a core reset pulse that ends at least one ``core_clk`` cycle before the ``apb_clk`` edge after the write, lets the core leave reset before the request reaches it. The core then takes the request as a new one and runs the frame, while the APB side sees the reset, cancels the request and clears BUSY. STATUS reads 0 while the frame runs, and in revision 1.1 IRQ_STATUS.ABORT is set for a frame that then runs to its end without DONE. Integration therefore asks for ``core_rst_n`` pulses of at least 15 ns with those revisions. Every other row of the table above has the same outcome in revisions 1.1 and 1.2, and in revision 1.0 only without ABORT.

@@ -424,3 +424,52 @@ The ECO script works on the final database of the release 1.0 timing ECO:
 * The views are built and read back from the ECO database, and Integration gives the new length of chain 15 and the new registers.
 
 The APB paths have more than 2 ns of setup slack, so the copied cones are not resized. Hold of the new paths is checked at the fast corner on the ECO database, and the sign-off configuration of release 1.1 keeps the ports, pins, pin order, outline, placement and clock tree of release 1.0 apart from the added and removed cells.
+
+Revision 1.2
+------------
+
+Revision 1.2 of Interface closes review finding E7. In releases 1.0 and 1.1 the APB side learns of a core reset only through its own synchronizer on ``core_rst_n``, about two ``apb_clk`` cycles after the pin falls, while the core can leave a short reset two ``core_clk`` cycles after the pin rises. A start request that reaches the core after that is taken as a new one, and the APB side then cancels it. The fix makes the core report each of its resets to the APB side and wait for the acknowledgement before it takes a request. Release 1.1 is frozen, so the change is a functional ECO on its final database, with the RTL and testbench changes as a patch in ``eco/start/`` applied after ``eco/abort/``.
+
+Reset token
+~~~~~~~~~~~
+
+The sequencer keeps a register ``reset_token``. While the core is in reset it loads the inverse of the synchronized acknowledgement, or 0 while the core also sees the APB reset. Outside reset it keeps its value. The APB registers keep ``reset_token_ack`` and see a core reset (``core_down``) while the synchronized token differs from it. Once seen, the reset is also held by ``core_down_seen`` for as long as the APB side's pin synchronizer shows the core in reset, so that a token that is still crossing cannot end it early. Both signals cross through one more bit of each side's ``dce_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next state in revision 1.2
+   * - ``u_seq.reset_token`` (new)
+     - in core reset, 0 if ``apb_down`` else the inverse of ``reset_token_ack`` synchronized. Else unchanged
+   * - ``u_seq.armed``
+     - cleared by ``apb_down``. Set when the start request is low and the token equals the synchronized acknowledgement (revision 1.1: when the request is low)
+   * - ``u_apb_regs.reset_token_ack`` (new)
+     - cleared in APB reset. Else loaded from the synchronized token when ``core_down`` has been 1 for a cycle (``core_down_seen``) and the ``apb_clk`` synchronizer on ``core_rst_n`` shows the pin released
+   * - ``u_apb_regs.core_down_seen``
+     - ``core_down`` one cycle later, as in revision 1.1. In APB reset it loads the pin synchronizer instead of 0, so that a core still in reset is held from the first cycle after an APB reset
+   * - ``u_apb_regs.busy``, ``pending``, ``done_ack``, ``irq_abort``, ``irq_done``
+     - as in revision 1.1, with ``core_down`` the token mismatch, or ``core_down_seen`` while the pin synchronizer shows the core in reset, instead of the pin synchronizer alone
+   * - ``u_apb_regs.start_req``
+     - raised only when ``core_down`` and ``core_down_seen`` are both 0, so never in the cycle after an acknowledgement
+   * - ``u_apb_regs.prdata[1]``
+     - STATUS.CORE_RESET reads ``core_down``
+   * - ``u_sync.stage1[3]``, ``u_sync.stage2[3]`` in both units (new)
+     - the token and the acknowledgement through the two synchronizer stages
+
+The request cannot be taken across a reset because the APB side acknowledges a reset only after the cycle in which it cancelled every request in flight (``core_down_seen``), and the core arms only once the acknowledgement has reached it and the request has been seen low after it. A token left over from an earlier, unfinished exchange is harmless. If the core leaves a second reset before the acknowledgement of the first reaches it, its token keeps the value of the first reset and the acknowledgement of the first ends its wait. The core was waiting the whole time, so it held no request and no frame when the second reset came, and the APB side raises no request until after that acknowledgement.
+
+Two bounds on the clocks follow, both met when ``core_clk`` is at least as fast as ``apb_clk``. The APB side raises a request no earlier than two ``apb_clk`` cycles after the acknowledgement. The core decides ``armed`` from the request as its first synchronizer stage sampled it two edges earlier, so it sees the request low after the acknowledgement if the first stage of the acknowledgement is loaded before the first stage of the request can sample it high: one ``core_clk`` period plus setup must be less than two ``apb_clk`` periods (about 1 ns against 10 ns here). The acknowledgement also waits for the pin synchronizer, which releases four ``apb_clk`` edges after ``core_rst_n`` rises, while the core leaves reset after two ``core_clk`` edges, so the token does not change after the APB side has copied it.
+
+An APB reset clears the acknowledgement, a constant, and a core reset during an APB reset sets the token to 0, so neither register's reset value depends on the other's and both are known after any reset. The price is that an APB reset alone, with the token at 1, is seen as a core reset for two cycles with BUSY at 0, which Interface states.
+
+Revision 1.2 ECO
+~~~~~~~~~~~~~~~~
+
+The ECO works on the final database of the abort ECO, by the method of revision 1.1 and with the same scripts, generalized:
+
+* Both changed modules are synthesized from the patched copy by the flow. The wider ``dce_sync`` becomes a new module of the ECO netlist, and the width-3 module that no unit uses any more leaves it.
+* Changed registers are found by proof as before, over the flattened top, because the new ports join the two units. Registers pair by name without the type that Yosys appends: ``core_down_seen`` is now a plain flip-flop behind a multiplexer (``$_DFF_P_``) instead of one with a synchronous reset (``$_SDFF_PN0_``), so its cell keeps its place and takes the new name. Their cones are copied, the old gates left without a load are removed, and the first stage of each new synchronizer bit stays a DFFHQN outside the chains, as the flow leaves every first stage.
+* New ``core_clk`` flip-flops are scan flip-flops placed beside the sequencer's handshake registers. Each takes its clock from the leaf of the same branch as the handshake registers nearest to it and joins the chain that passes beside it, after its nearest member on that branch. New ``apb_clk`` flip-flops join chain 15 as in release 1.1.
+* Net names that carry the checkout path, which Yosys writes into the names of function results in the MAC columns, are renamed to the path inside the project, so the views of release 1.2 are the same from any checkout.
+* Only nets whose pins changed are routed again, then fill, the flow's final report and GDS, as a stage of its own with a saved database. The sign-off configuration ``signoff/dce_start.toml`` starts ``[frozen]`` from the release 1.1 database.

@@ -50,11 +50,19 @@ STAGES = {
     "abort_synth": (None, ["flow/config.mk", "constraints/dce_flow.sdc", "constraints/dce_func.sdc"]
                     + rtl("build/abort/src/rtl"),
                     "abort", ["1_", "mem.json", "clock_period.txt"], "1_synth.odb"),
-    "abort_eco": (("eco", "abort_synth"), ["scripts/eco/cones.py", "flow/eco_abort.tcl"],
+    "abort_eco": (("eco", "abort_synth"), ["scripts/eco/cones.py", "flow/eco_function.tcl"],
                   "abort", ["6_0_eco.", "eco_before.", "eco_cells.", "eco_nets."], "6_0_eco.odb"),
-    "abort_final": ("abort_eco", ["flow/eco_abort_fill.tcl", "flow/layer_rc.tcl", "flow/final_timing.tcl",
+    "abort_final": ("abort_eco", ["flow/eco_function_fill.tcl", "flow/layer_rc.tcl", "flow/final_timing.tcl",
                                   "flow/report.tcl"],
                     "abort", ["6_1_fill.", "6_final.", "6_1_merged.", "eco_after.", "eco_fill."], "6_final.gds"),
+    "start_synth": (None, ["flow/config.mk", "constraints/dce_flow.sdc", "constraints/dce_func.sdc"]
+                    + rtl("build/start/src/rtl"),
+                    "start", ["1_", "mem.json", "clock_period.txt"], "1_synth.odb"),
+    "start_eco": (("abort_final", "start_synth"), ["scripts/eco/cones.py", "flow/eco_function.tcl"],
+                  "start", ["6_0_eco.", "eco_before.", "eco_cells.", "eco_nets."], "6_0_eco.odb"),
+    "start_final": ("start_eco", ["flow/eco_function_fill.tcl", "flow/layer_rc.tcl", "flow/final_timing.tcl",
+                                  "flow/report.tcl"],
+                    "start", ["6_1_fill.", "6_final.", "6_1_merged.", "eco_after.", "eco_fill."], "6_final.gds"),
 }
 ORDER = list(STAGES)
 

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
 """Functional ECO netlist: splice, changed registers and their fan-in cones.
 
-usage: cones.py BASE_NETLIST PATCHED_NETLIST OLD_RTL_DIR NEW_RTL_DIR OUT_DIR
+usage: cones.py BASE_NETLIST PATCHED_NETLIST OLD_RTL_DIR NEW_RTL_DIR OUT_DIR [PREFIX]
 
 Writes OUT_DIR/eco.v (the release synthesis with every module whose source
 changed taken from the patched synthesis), OUT_DIR/registers.txt and
-OUT_DIR/cones.tcl, which the ECO script reads.
+OUT_DIR/cones.tcl, which the ECO script reads. New cells and nets are named
+PREFIX_cellN and PREFIX_netN (default abort_eco).
+
+When the top module changes too, the units are joined by new ports, so the
+registers of every changed unit are compared and their cones traced across the
+flattened top instead of unit by unit.
 """
 
 import glob
@@ -55,17 +60,31 @@ def changed_modules(old_dir, new_dir):
     return names
 
 
-def splice(base_text, patched_text, modules):
+def splice(base_text, patched_text, modules, top):
     base = module_blocks(base_text)
     patched = module_blocks(patched_text)
     kept = [name for name in base if base_name(name) not in modules]
     taken = [name for name in patched if base_name(name) in modules]
     if not taken:
         sys.exit(f"cones: the patched netlist has none of the modules {sorted(modules)}")
-    lost = set(base) - set(patched)
-    if lost:
-        sys.exit(f"cones: modules missing from the patched netlist: {sorted(lost)}")
-    return "".join([base[name] for name in kept] + [patched[name] for name in taken])
+
+    # a module that only the patch instantiates, such as a wider synchronizer, is
+    # taken too, and a module that nothing instantiates any more is left out
+    taken += [name for name in patched if name not in base and name not in taken]
+    blocks = {name: base[name] for name in kept}
+    blocks.update({name: patched[name] for name in taken})
+    while True:
+        used = set()
+        for name, block in blocks.items():
+            for other in blocks:
+                if other != name and re.search(rf"^\s+{re.escape(other)}\s", block, re.M):
+                    used.add(other)
+        unused = [name for name in blocks if name not in used and name != top]
+        if not unused:
+            break
+        for name in unused:
+            del blocks[name]
+    return "".join(blocks[name] for name in kept + taken if name in blocks)
 
 
 def yosys_json(netlist, top, path):
@@ -82,7 +101,13 @@ def is_flop(cell_type):
     return cell_type.startswith(("DFF", "SDF", "ASYNC_DFF"))
 
 
-def cut_ports(module):
+def register_label(name):
+    # Yosys appends the flip-flop type it mapped (busy$_SDFFE_PN0P_), which changes
+    # with the reset or enable of the register, so registers pair by name alone
+    return re.sub(r"\W", "_", re.sub(r"\$_[A-Z0-9_]+_$", "", name))
+
+
+def cut_ports(module, scope=None):
     inputs = {}
     outputs = {}
     for port, info in module["ports"].items():
@@ -94,17 +119,46 @@ def cut_ports(module):
                 outputs[label] = bit
     for cell_name, cell in module["cells"].items():
         if is_flop(cell["type"]):
-            label = re.sub(r"\W", "_", cell_name)
+            label = register_label(cell_name)
             inputs[f"q_{label}"] = cell["connections"]["QN"][0]
-            outputs[f"d_{label}"] = cell["connections"]["D"][0]
+            if scope is None or scope(cell_name):
+                outputs[f"d_{label}"] = cell["connections"]["D"][0]
     return inputs, outputs
 
 
-def cut_module(module, name, inputs, outputs):
+def fan_in(module, bits, cells):
+    """Names of the gates behind the bits, up to flip-flops and inputs."""
+    driver = {}
+    for cell_name, cell in module["cells"].items():
+        if is_flop(cell["type"]):
+            continue
+        for pin, value in cell["connections"].items():
+            if cells[cell["type"]]["ports"][pin]["direction"] == "output":
+                driver[value[0]] = cell_name
+    found = set()
+    pending = list(bits)
+    while pending:
+        bit = pending.pop()
+        cell_name = driver.get(bit)
+        if cell_name is None or cell_name in found:
+            continue
+        found.add(cell_name)
+        cell = module["cells"][cell_name]
+        for pin, value in cell["connections"].items():
+            if cells[cell["type"]]["ports"][pin]["direction"] == "input":
+                pending.append(value[0])
+    return found
+
+
+def cut_module(module, name, inputs, outputs, scope=None, cells=None):
     """The module with every flip-flop cut: its output is the input q_X and its D the output d_X.
 
-    Inputs and outputs that the module lacks are added unused and left out."""
-    own_inputs, own_outputs = cut_ports(module)
+    Inputs and outputs that the module lacks are added unused and left out. With a
+    scope, only the gates behind the compared outputs are written."""
+    own_inputs, own_outputs = cut_ports(module, scope)
+    keep = None
+    if scope is not None:
+        keep = fan_in(module, [own_outputs[label] for label in outputs if label in own_outputs], cells)
     wires = set()
 
     def net(bit):
@@ -113,9 +167,13 @@ def cut_module(module, name, inputs, outputs):
         wires.add(bit)
         return f"{name}_n{bit}"
 
+    # clock gates and memory macros have no function for the prover and feed no
+    # next-state cone of a register, so they are left out with the flip-flops
     lines = []
     for cell_name, cell in module["cells"].items():
-        if is_flop(cell["type"]):
+        if is_flop(cell["type"]) or cell["type"].startswith(("ICG", "fakeram")):
+            continue
+        if keep is not None and cell_name not in keep:
             continue
         label = re.sub(r"\W", "_", cell_name)
         pins = ", ".join(f".{pin}({net(value[0])})" for pin, value in cell["connections"].items())
@@ -130,10 +188,10 @@ def cut_module(module, name, inputs, outputs):
     return "\n".join(header + lines + assigns + ["endmodule", ""])
 
 
-def changed_registers(old, new, work):
+def changed_registers(old, new, work, scope=None, cells=None):
     """Registers of the new module whose next state is not proved equal to the old one."""
-    old_in, old_out = cut_ports(old)
-    new_in, new_out = cut_ports(new)
+    old_in, old_out = cut_ports(old, scope)
+    new_in, new_out = cut_ports(new, scope)
     added = sorted(label[2:] for label in new_out if label.startswith("d_") and label not in old_out)
     removed = sorted(label[2:] for label in old_out if label.startswith("d_") and label not in new_out)
     if removed:
@@ -155,7 +213,7 @@ def changed_registers(old, new, work):
     pair.append("endmodule")
     path = os.path.join(work, "cut.v")
     with open(path, "w") as handle:
-        handle.write(cut_module(old, "gold", inputs, outputs) + cut_module(new, "gate", inputs, outputs))
+        handle.write(cut_module(old, "gold", inputs, outputs, scope, cells) + cut_module(new, "gate", inputs, outputs, scope, cells))
         handle.write("\n".join(pair) + "\n")
 
     # one proof for each output: the two next-state functions never differ
@@ -182,14 +240,16 @@ def changed_registers(old, new, work):
 
 def instance_path(netlist_text, top, module):
     block = module_blocks(netlist_text)[top]
-    paths = re.findall(rf"^\s*\\?{re.escape(module)}\s+\\?(\S+)\s*\(", block, re.M)
+    paths = [path for kind, path in re.findall(r"^\s+(\S+)\s+\\?(\S+)\s*\(", block, re.M)
+             if base_name(kind) == module]
     if len(paths) != 1:
         sys.exit(f"cones: {module} is instantiated {len(paths)} times in {top}")
     return paths[0]
 
 
 def db_name(path, name):
-    return path + "/" + name.replace("[", "\\[").replace("]", "\\]")
+    name = name.replace("[", "\\[").replace("]", "\\]")
+    return f"{path}/{name}" if path else name
 
 
 def cones(new, flat, registers, path, cells):
@@ -224,18 +284,18 @@ def cones(new, flat, registers, path, cells):
             continue
         for index, _ in enumerate(info["bits"]):
             label = port if len(info["bits"]) == 1 else f"{port}[{index}]"
-            flat_bit = flat["netnames"][f"{path}/{port}"]["bits"][index]
+            flat_bit = flat["netnames"][f"{path}/{port}" if path else port]["bits"][index]
             candidates = []
             if flat_bit in flat_ports:
                 candidates.append(["bterm", flat_ports[flat_bit]])
             for _, cell_name, pin in sorted(pins_of.get(flat_bit, [])):
-                candidates.append(["pin", db_name("", cell_name)[1:], pin])
+                candidates.append(["pin", db_name("", cell_name), pin])
             old_readers[label] = candidates
 
     flop_names = {}
     for cell_name, cell in new["cells"].items():
         if is_flop(cell["type"]):
-            flop_names[re.sub(r"\W", "_", cell_name)] = cell_name
+            flop_names[register_label(cell_name)] = cell_name
 
     gates = {}
     leaves = {}
@@ -284,64 +344,101 @@ def tcl_word(item):
     return "{" + text + "}"
 
 
+def emit(new, old, flat, cells, registers, added, path, unit, prefix, names, nets, done):
+    """The flops, gates and leaves of the registers' cones, named for the database.
+
+    A changed register whose mapped type changed keeps its place under its new name,
+    which follows its old one."""
+    roots, gates, leaves = cones(new, flat, registers, path, cells)
+    old_names = {register_label(name): name for name, cell in old["cells"].items() if is_flop(cell["type"])}
+
+    def net_name(bit):
+        if bit not in nets:
+            nets[bit] = f"{unit}/{prefix}_net{len(nets)}"
+        return nets[bit]
+
+    flops = []
+    for flop, bit in roots:
+        cell = new["cells"][flop]
+        state = "added" if register_label(flop) in added else "changed"
+        if state == "changed" and old_names[register_label(flop)] != flop:
+            flops.append([db_name(path, old_names[register_label(flop)]), cell["type"], state, net_name(bit), "",
+                          db_name(path, flop)])
+            continue
+        flops.append([db_name(path, flop), cell["type"], state, net_name(bit),
+                      net_name(cell["connections"]["QN"][0]) if state == "added" else ""])
+    gate_list = []
+    for cell_name, cell in sorted(gates.items()):
+        if cell_name in done:
+            continue
+        done.add(cell_name)
+        names[cell_name] = f"{unit}/{prefix}_cell{len(names)}"
+        pins = []
+        for pin, bits in sorted(cell["connections"].items()):
+            pins += [pin, net_name(bits[0])]
+        gate_list.append([names[cell_name], cell["type"], pins])
+    leaf_list = [[net_name(bit)] + list(value[:2]) + ([value[2]] if len(value) > 2 else [])
+                 for bit, value in sorted(leaves.items(), key=lambda item: str(item[0]))]
+    return flops, gate_list, leaf_list, len(gates), len(leaves)
+
+
 def main():
-    if len(sys.argv) != 6:
+    if len(sys.argv) not in (6, 7):
         sys.exit(__doc__)
-    base_path, patched_path, old_dir, new_dir, out = sys.argv[1:]
+    base_path, patched_path, old_dir, new_dir, out = sys.argv[1:6]
+    prefix = sys.argv[6] if len(sys.argv) == 7 else "abort_eco"
     os.makedirs(out, exist_ok=True)
 
+    top = "dce"
     modules = changed_modules(old_dir, new_dir)
     if not modules:
         sys.exit("cones: no source file differs")
     base_text = open(base_path).read()
-    eco_text = splice(base_text, open(patched_path).read(), modules)
+    eco_text = splice(base_text, open(patched_path).read(), modules, top)
     eco_path = os.path.join(out, "eco.v")
     with open(eco_path, "w") as handle:
         handle.write(eco_text)
 
-    top = "dce"
     report = [f"changed modules: {' '.join(sorted(modules))}"]
     data = []
-    flat = None
-    for module in sorted(modules):
-        old, _ = yosys_json(base_path, module, os.path.join(out, f"{module}_old.json"))
-        if flat is None:
-            flat, flat_all = yosys_json(base_path, top, os.path.join(out, "flat.json"))
-        new, new_all = yosys_json(eco_path, module, os.path.join(out, f"{module}_new.json"))
-        cells = {name: value for name, value in flat_all.items() if name != top}
-        cells.update({name: value for name, value in new_all.items() if name != module})
-        added, changed, compared = changed_registers(old, new, out)
-        path = instance_path(base_text, top, module)
-        report.append(f"{module} ({path}): {compared} registers compared, {len(changed)} changed, {len(added)} added")
-        report += [f"  changed {label}" for label in changed]
-        report += [f"  added {label}" for label in added]
-
-        roots, gates, leaves = cones(new, flat, added + changed, path, cells)
-        report.append(f"  cones: {len(gates)} gates, {len(leaves)} inputs")
+    flat, flat_all = yosys_json(base_path, top, os.path.join(out, "flat.json"))
+    if top in modules:
+        # units joined by new ports: one comparison over the flattened top, limited
+        # to the registers of the changed units
+        units = {instance_path(base_text, top, module): module for module in modules if module != top}
+        new, new_all = yosys_json(eco_path, top, os.path.join(out, f"{top}_new.json"))
+        cells = {name: value for name, value in new_all.items() if name != top}
+        cells.update({name: value for name, value in flat_all.items() if name != top and name not in cells})
+        added, changed, compared = changed_registers(flat, new, out, lambda name: name.split("/")[0] in units, cells)
+        report.append(f"{top} (flattened, units {' '.join(sorted(units))}): {compared} registers compared, "
+                      f"{len(changed)} changed, {len(added)} added")
+        flop_names = {register_label(name): name for name, cell in new["cells"].items() if is_flop(cell["type"])}
         names = {}
         nets = {}
-
-        def net_name(bit):
-            if bit not in nets:
-                nets[bit] = f"{path}/abort_eco_net{len(nets)}"
-            return nets[bit]
-
-        flops = []
-        for flop, bit in roots:
-            cell = new["cells"][flop]
-            state = "added" if re.sub(r"\W", "_", flop) in added else "changed"
-            flops.append([db_name(path, flop), cell["type"], state, net_name(bit),
-                          net_name(cell["connections"]["QN"][0]) if state == "added" else ""])
-        gate_list = []
-        for cell_name, cell in sorted(gates.items()):
-            names[cell_name] = f"{path}/abort_eco_cell{len(names)}"
-            pins = []
-            for pin, bits in sorted(cell["connections"].items()):
-                pins += [pin, net_name(bits[0])]
-            gate_list.append([names[cell_name], cell["type"], pins])
-        leaf_list = [[net_name(bit)] + list(value[:2]) + ([value[2]] if len(value) > 2 else [])
-                     for bit, value in sorted(leaves.items(), key=lambda item: str(item[0]))]
-        data.append((module, path, flops, gate_list, leaf_list))
+        done = set()
+        for unit in sorted(units):
+            registers = [label for label in added + changed if flop_names[label].split("/")[0] == unit]
+            report += [f"  changed {flop_names[label]}" for label in changed if label in registers]
+            report += [f"  added {flop_names[label]}" for label in added if label in registers]
+            flops, gate_list, leaf_list, gate_count, leaf_count = emit(
+                new, flat, flat, cells, registers, added, "", unit, prefix, names, nets, done)
+            report.append(f"  {unit} cones: {gate_count} gates, {leaf_count} inputs")
+            data.append((units[unit], unit, flops, gate_list, leaf_list))
+    else:
+        for module in sorted(modules):
+            old, _ = yosys_json(base_path, module, os.path.join(out, f"{module}_old.json"))
+            new, new_all = yosys_json(eco_path, module, os.path.join(out, f"{module}_new.json"))
+            cells = {name: value for name, value in flat_all.items() if name != top}
+            cells.update({name: value for name, value in new_all.items() if name != module})
+            added, changed, compared = changed_registers(old, new, out)
+            path = instance_path(base_text, top, module)
+            report.append(f"{module} ({path}): {compared} registers compared, {len(changed)} changed, {len(added)} added")
+            report += [f"  changed {label}" for label in changed]
+            report += [f"  added {label}" for label in added]
+            flops, gate_list, leaf_list, gate_count, leaf_count = emit(
+                new, old, flat, cells, added + changed, added, path, path, prefix, {}, {}, set())
+            report.append(f"  cones: {gate_count} gates, {leaf_count} inputs")
+            data.append((module, path, flops, gate_list, leaf_list))
 
     with open(os.path.join(out, "registers.txt"), "w") as handle:
         handle.write("\n".join(report) + "\n")

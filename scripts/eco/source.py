@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""usage: source.py PATCH OUT_DIR
+"""usage: source.py PATCH [PATCH ...] OUT_DIR
 
 Copies the frozen sources (rtl, tb, model, tests/cases, design.json) to OUT_DIR,
-applies PATCH there and points the copy's design.json at the copy.
+applies each PATCH there in order and points the copy's design.json at the copy.
 """
 
 import json
@@ -15,9 +15,10 @@ FROZEN = ["rtl", "tb", "model", "tests/cases", "design.json"]
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) < 3:
         sys.exit(__doc__)
-    patch, out = sys.argv[1:]
+    patches = sys.argv[1:-1]
+    out = sys.argv[-1]
     root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     os.chdir(root)
     if os.path.isabs(out) or out.startswith(".."):
@@ -31,12 +32,13 @@ def main():
         else:
             os.makedirs(os.path.dirname(target) or ".", exist_ok=True)
             shutil.copy2(name, target)
-    with open(patch) as handle:
-        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", out],
-                                stdin=handle, capture_output=True, text=True)
-    print(result.stdout, end="")
-    if result.returncode != 0 or "FAILED" in result.stdout or "rej" in result.stdout:
-        sys.exit(f"source: {patch} does not apply\n{result.stderr}")
+    for patch in patches:
+        with open(patch) as handle:
+            result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", out],
+                                    stdin=handle, capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0 or "FAILED" in result.stdout or "rej" in result.stdout:
+            sys.exit(f"source: {patch} does not apply\n{result.stderr}")
 
     # the bench keeps reading its vectors from tests/cases, which the patch leaves alone
     path = os.path.join(out, "design.json")

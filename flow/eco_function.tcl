@@ -18,6 +18,21 @@ report_worst_slack -max
 report_worst_slack -min
 write_def $::env(RESULTS_DIR)/eco_before.def
 
+# Yosys names a function's result after the source file as it was read, so some net
+# names carry the path of the checkout that built the release. They lose it here, so
+# that every checkout writes the same netlist.
+if {[info exists ::env(ECO_RENAME)]} {
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[regsub {\$func\$/[^$:]*/rtl/} $name {$func$rtl/} short]} {
+            $net rename $short
+            incr renamed
+        }
+    }
+    puts "eco: $renamed nets renamed without the checkout path"
+}
+
 # every net whose pins change loses its wires
 set touched [dict create]
 proc attach {inst pin net} {
@@ -110,15 +125,45 @@ proc chain {index} {
         set net [[[$term getInst] findITerm QN] getNet]
     }
 }
-set chain_before [chain 15]
-set apb_flops [lmap inst $chain_before { list $inst [center $inst] }]
-puts "eco: chain 15 holds [llength $chain_before] flip-flops"
+# the clock branch of a flip-flop: the clock gate or clock port above its leaf buffers
+proc branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set driver_inst [$driver getInst]
+        if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+            return [$driver_inst getName]
+        }
+        set net [[$driver_inst findITerm A] getNet]
+    }
+}
 
-# target area: the changed registers' own places
-set sum_x 0
-set sum_y 0
-set count 0
+set chain_members {}
+for {set index 0} {$index < 16} {incr index} {
+    foreach inst [chain $index] {
+        lappend chain_members [list $inst [center $inst] $index]
+    }
+}
+set chain_length_before [dict create]
+foreach entry $chain_members {
+    dict incr chain_length_before [lindex $entry 2]
+}
+
+# Per unit, the area of its changed registers, and the chain members on their clock
+# branches, which new flip-flops join.
+set targets [dict create]
+set partners [dict create]
 foreach module $eco_modules {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set branches {}
     foreach flop $eco_flops($module) {
         set inst [$block findInst [lindex $flop 0]]
         if {$inst ne "NULL"} {
@@ -126,11 +171,18 @@ foreach module $eco_modules {
             incr sum_x $x
             incr sum_y $y
             incr count
+            lappend branches [branch $inst]
         }
     }
+    set target [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    dict set targets $module $target
+    set branches [lsort -unique $branches]
+    dict set partners $module [lmap entry $chain_members {
+        if {[branch [lindex $entry 0]] ni $branches} continue
+        set entry
+    }]
+    puts "eco: $module target ([expr {[lindex $target 0] / double($dbu)}], [expr {[lindex $target 1] / double($dbu)}]) um, clock branches $branches, [llength [dict get $partners $module]] chain members on them"
 }
-set target [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-puts "eco: target ([expr {[lindex $target 0] / double($dbu)}], [expr {[lindex $target 1] / double($dbu)}]) um"
 
 # old cones: cells behind the D pins of the changed registers
 set old_cones [dict create]
@@ -170,6 +222,17 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# A changed register that synthesis now maps to another type takes the name that
+# the new netlist gives it, and keeps its cell and place.
+foreach module $eco_modules {
+    foreach flop $eco_flops($module) {
+        if {[llength $flop] > 5} {
+            [$block findInst [lindex $flop 0]] rename [lindex $flop 5]
+            puts "eco: [lindex $flop 0] renamed [lindex $flop 5]"
+        }
+    }
+}
+
 global_route -start_incremental
 
 # cone inputs: the database's own nets
@@ -181,7 +244,9 @@ foreach module $eco_modules {
     }
 }
 set added {}
+set unit_of [dict create]
 foreach module $eco_modules {
+    set target [dict get $targets $module]
     foreach leaf $eco_leaves($module) {
         lassign $leaf name kind what where
         switch $kind {
@@ -224,6 +289,7 @@ foreach module $eco_modules {
                 set net [odb::dbNet_create $block $name]
                 [$tie findITerm [expr {$what ? "H" : "L"}]] connect $net
                 lappend added $tie
+                dict set unit_of [$tie getName] $module
                 dict set leaf_nets $name $net
             }
         }
@@ -245,7 +311,8 @@ proc cone_net {name} {
     return $net
 }
 
-# new registers as scan flip-flops of the same drive and flavour
+# New registers become scan flip-flops of the same drive and flavour, apart from the
+# first stage of a synchronizer, which stays out of the chains as the flow leaves it.
 set new_flops {}
 foreach module $eco_modules {
     foreach flop $eco_flops($module) {
@@ -256,11 +323,16 @@ foreach module $eco_modules {
         if {![regexp {^DFFHQN(x[0-9])_ASAP7_75t_(R|L|SL)$} $master -> drive flavour]} {
             error "eco: no scan twin for $master"
         }
-        set inst [odb::dbInst_create $block [$db findMaster SDFH${drive}_ASAP7_75t_$flavour] $name]
+        if {[regexp {/stage1(\\\[[0-9]+\\\])?[^/]*$} $name]} {
+            set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        } else {
+            set inst [odb::dbInst_create $block [$db findMaster SDFH${drive}_ASAP7_75t_$flavour] $name]
+        }
         attach $inst D [cone_net $d_net]
         attach $inst QN [cone_net $q_net]
         lappend new_flops $inst
         lappend added $inst
+        dict set unit_of $name $module
     }
 }
 
@@ -273,14 +345,18 @@ foreach module $eco_modules {
             attach $inst $pin [cone_net $net]
         }
         lappend added $inst
+        dict set unit_of $name $module
     }
 }
 
 # changed registers move to their new cones
 foreach module $eco_modules {
     foreach flop $eco_flops($module) {
-        lassign $flop name master state d_net
+        lassign $flop name master state d_net q_net new_name
         if {$state eq "changed"} {
+            if {$new_name ne ""} {
+                set name $new_name
+            }
             attach [$block findInst $name] D [cone_net $d_net]
         }
     }
@@ -324,7 +400,7 @@ foreach cell $removed {
 # first places: each new cell at the mean of what it connects to
 set places [dict create]
 foreach inst $added {
-    dict set places [$inst getName] $target
+    dict set places [$inst getName] [dict get $targets [dict get $unit_of [$inst getName]]]
 }
 for {set pass 0} {$pass < 20} {incr pass} {
     foreach inst $added {
@@ -357,22 +433,27 @@ for {set pass 0} {$pass < 20} {incr pass} {
     }
 }
 
-# New flip-flops join chain 15 after its flip-flop nearest to them, and take the
-# clock and scan enable of the nearest chain member, a leaf of the apb_clk tree.
+# A new flip-flop takes its clock from the nearest leaf of its unit's clock branch.
+# A scan flip-flop joins the chain after the member of that branch nearest to it and
+# takes that member's scan enable.
 foreach inst $new_flops {
-    set place [dict get $places [$inst getName]]
+    set name [$inst getName]
+    set module [dict get $unit_of $name]
+    set place [dict get $places $name]
+    set candidates [dict get $partners $module]
     set nearest ""
+    set chain_index ""
     set best -1
-    foreach entry $apb_flops {
+    foreach entry $candidates {
         set gap [distance [lindex $entry 1] $place]
         if {$best < 0 || $gap < $best} {
-            set nearest [lindex $entry 0]
+            lassign $entry nearest - chain_index
             set best $gap
         }
     }
     set leaf ""
     set best -1
-    foreach entry $apb_flops {
+    foreach entry $candidates {
         set net [[[lindex $entry 0] findITerm CLK] getNet]
         set gap [distance [center [[$net getFirstOutput] getInst]] $place]
         if {$best < 0 || $gap < $best} {
@@ -381,6 +462,10 @@ foreach inst $new_flops {
         }
     }
     attach $inst CLK $leaf
+    if {[$inst findITerm SI] eq "NULL"} {
+        puts "eco: $name outside the chains, clock [$leaf getName]"
+        continue
+    }
     attach $inst SE [[$nearest findITerm SE] getNet]
 
     set link [[$nearest findITerm QN] getNet]
@@ -390,36 +475,43 @@ foreach inst $new_flops {
     }
     attach $inst SI $link
     attach [$successor getInst] [[$successor getMTerm] getName] [[$inst findITerm QN] getNet]
-    lappend apb_flops [list $inst $place]
-    puts "eco: [$inst getName] after [$nearest getName] in chain 15, clock [$leaf getName]"
+    dict lappend partners $module [list $inst $place $chain_index]
+    puts "eco: $name after [$nearest getName] in chain $chain_index, clock [$leaf getName]"
 }
 
-# Fillers give way only around the new cells, and every other cell is locked while
-# the new ones are legalized.
-set margin [expr {4 * $dbu}]
-set x_low [lindex $target 0]
-set y_low [lindex $target 1]
-set x_high $x_low
-set y_high $y_low
-dict for {name place} $places {
-    lassign $place x y
-    set x_low [expr {min($x_low, $x)}]
-    set y_low [expr {min($y_low, $y)}]
-    set x_high [expr {max($x_high, $x)}]
-    set y_high [expr {max($y_high, $y)}]
-}
-set window [list [expr {$x_low - $margin}] [expr {$y_low - $margin}] [expr {$x_high + $margin}] [expr {$y_high + $margin}]]
+# Fillers give way only around each unit's new cells, and every other cell is locked
+# while the new ones are legalized.
 proc overlaps {box x_min y_min x_max y_max} {
     expr {$x_min < [$box xMax] && [$box xMin] < $x_max && $y_min < [$box yMax] && [$box yMin] < $y_max}
 }
-set fillers {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER" && [overlaps [$inst getBBox] {*}$window]} {
-        lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        odb::dbInst_destroy $inst
+set margin [expr {4 * $dbu}]
+set windows {}
+foreach module $eco_modules {
+    lassign [dict get $targets $module] x_low y_low
+    set x_high $x_low
+    set y_high $y_low
+    dict for {name place} $places {
+        if {[dict get $unit_of $name] ne $module} {
+            continue
+        }
+        lassign $place x y
+        set x_low [expr {min($x_low, $x)}]
+        set y_low [expr {min($y_low, $y)}]
+        set x_high [expr {max($x_high, $x)}]
+        set y_high [expr {max($y_high, $y)}]
     }
+    lappend windows [list [expr {$x_low - $margin}] [expr {$y_low - $margin}] [expr {$x_high + $margin}] [expr {$y_high + $margin}]]
 }
-puts "eco: [llength $fillers] fillers lifted in ([join [lmap value $window { expr {$value / double($dbu)} }] {, }]) um"
+set fillers {}
+foreach window $windows {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER" && [overlaps [$inst getBBox] {*}$window]} {
+            lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            odb::dbInst_destroy $inst
+        }
+    }
+    puts "eco: [llength $fillers] fillers lifted in ([join [lmap value $window { expr {$value / double($dbu)} }] {, }]) um"
+}
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -499,7 +591,7 @@ puts "eco: [llength $rerouted] nets to route"
 proc route_nets {} {
     for {set round 1} {$round <= 5} {incr round} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_abort_drc.rpt -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_[file tail $::env(RESULTS_DIR)]_drc.rpt -verbose 1} message]
         set log [utl::teeStringEnd]
         if {!$failed} {
             return
@@ -541,6 +633,11 @@ foreach filler $fillers {
     puts $handle "lifted [lindex $filler 0] [lindex $filler 1] [lindex $filler 2] [lindex $filler 3] [lindex $filler 4]"
 }
 close $handle
-puts "eco: chain 15 holds [llength [chain 15]] flip-flops"
+dict for {index length} $chain_length_before {
+    set length_after [llength [chain $index]]
+    if {$length_after != $length} {
+        puts "eco: chain $index holds $length_after flip-flops, $length before"
+    }
+}
 
 write_db $::env(RESULTS_DIR)/6_0_eco.odb
