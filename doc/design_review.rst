@@ -116,7 +116,7 @@ The plan was reviewed before design work against the specification alone. Concre
 Revision 1.1
 ------------
 
-The interface change of revision 1.1 (the abort interrupt) and the plan of its ECO on the release 1.0 database (Plan, Revision 1.1) were reviewed in the same way, against the specification, the RTL patch and the release database. Findings E1 to E6 come from that review. Finding E7 came from the mutant work on the revision 1.1 bench and is open.
+The interface change of revision 1.1 (the abort interrupt) and the plan of its ECO on the release 1.0 database (Plan, Revision 1.1) were reviewed in the same way, against the specification, the RTL patch and the release database. Findings E1 to E6 come from that review. Finding E7 came from the mutant work on the revision 1.1 bench and is closed by revision 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +160,46 @@ The interface change of revision 1.1 (the abort interrupt) and the plan of its E
    * - E7 Start request taken across a short core reset
      - A start is written, and a core reset pulse of 0.25 ns ends at least one ``core_clk`` cycle before the ``apb_clk`` edge that follows the write. The core leaves reset before the request reaches it, so it arms and takes the request as a new one, while the APB side, which sees the reset two ``apb_clk`` edges after the pin, cancels it with BUSY at 1. STATUS then reads 0 and IRQ_STATUS 0x2 while ``feat_ready`` is 1 and a frame runs. In a scratch simulation every release from 3.0 ns to 0.7 ns before that edge failed. Release 1.0 behaves the same, without ABORT.
      - serious
-     - Open. The ECO of revision 1.1 changes only the APB registers. A fix must keep the core from taking a request raised around its own reset until the APB side has seen that reset, which is a change in ``dce_seq``. Until then the cluster holds ``core_rst_n`` asserted for at least 15 ns (three ``apb_clk`` periods), so that the APB side has cancelled the request, or the core has found it already raised and refused it, when the core leaves reset (Integration, Resets). That bound is reasoned, not simulated.
-     - not covered by the bench. Bench test ``abort`` places its short core resets in the last ``core_clk`` cycle before that edge, where the outcome is as specified, and catches two reset-synchronizer mutants there
+     - Closed by revision 1.2. The core reports each reset with a token and takes no request until the APB side has acknowledged it (Plan, Revision 1.2). Releases 1.0 and 1.1 keep the fault, and Integration asks for ``core_rst_n`` pulses of at least 15 ns with them.
+     - bench test ``reset_sweep``, which fails on release 1.1 in this window and passes on release 1.2 on RTL and netlists (record eco-start-01)
+
+Revision 1.2
+------------
+
+The reset token of revision 1.2 and the plan of its ECO on the release 1.1 database (Plan, Revision 1.2) were reviewed before the RTL was written, against the specification, the release 1.1 RTL and the revised Interface. The review worked short core resets at every phase of the start write, repeated core resets, APB resets alone, within a core reset and together with it, a done crossing with a core reset, starts in the first cycle after each reset, held starts, runt pulses, power-up and the clock ratio, in a cycle model of both handshakes with synchronizers that resolve a changing input one edge early or late. The model reproduced E7 on the release 1.1 RTL and found no frame running with BUSY at 0 on the fix. Findings F1 to F5 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1 APB reset within a core reset aborts a start
+     - ``core_rst_n`` is held low, and a 7 ns ``apb_rst_n`` pulse ends inside it. With the acknowledgement copying the token in APB reset, the core's token changes again after the APB side has left reset, so STATUS.CORE_RESET reads 0 for up to four cycles. A start written then is sent, and the token change that follows cancels it with ABORT, where release 1.1 holds it and runs it to DONE.
+     - serious
+     - The APB reset clears the acknowledgement and loads ``core_down_seen`` from the pin synchronizer, and a reset once seen is held while that synchronizer shows the core in reset. A core still in reset is then seen from the first cycle after the APB reset, and the start is held.
+     - bench test ``reset_sweep`` (APB resets of 1.3 and 7 ns inside a core reset, with a start in each of the first five cycles after them)
+   * - F2 Second core reset merged with the first
+     - A second core reset begins shortly before the APB side acknowledges the first and ends before the acknowledgement reaches the core. The token keeps the value of the first reset, so STATUS.CORE_RESET never reads 1 for the second, and a start held from the first runs with DONE, where the first draft of Interface required every core reset to be seen.
+     - minor
+     - Interface (Resets) states that such a reset is merged with the first. The core held no request and no frame during it, so the outcome rule holds.
+     - bench test ``reset_sweep`` (a second pulse in the acknowledgement window, either outcome accepted)
+   * - F3 Token unknown after a short power-up reset
+     - With the acknowledgement copying the token in APB reset, and the token loading the inverse of the acknowledgement in core reset, neither register's reset value is known until the other's is. ``apb_rst_n`` released 1.3 ns after power-up left both unknown for good, and the first start was never taken.
+     - minor
+     - The APB reset clears the acknowledgement to 0, and a core reset during an APB reset sets the token to 0, so both are known after any reset of the specified width.
+     - four-state simulation (``scripts/checks/four_state.sh``) on the release 1.2 netlist
+   * - F4 Clock-ratio derivation
+     - The plan compared three ``core_clk`` cycles with two ``apb_clk`` cycles, which fails at equal clocks, the limit that it then stated.
+     - minor
+     - The condition is one ``core_clk`` period plus setup below two ``apb_clk`` periods, because the core decides from the request as sampled two edges earlier. ``core_clk`` at least as fast as ``apb_clk`` meets it.
+     - Plan (Revision 1.2), by derivation. The review's model passed the held start at a 9.6 ns ``core_clk``
+   * - F5 Revision text and bench out of step
+     - The Revisions row named only the ``core_rst_n`` minimum. The release 1.1 bench drives ``apb_rst_n`` pulses of 0.3 and 0.9 ns, now below the specified minimum. The crossing reason of the new synchronizers claimed an ordering that F1 breaks.
+     - minor
+     - The Revisions row gives both minimums and the clock condition, the release 1.2 bench drives no reset pulse shorter than 1.3 ns, and the crossing reason states only what the synchronizers need.
+     - ``crossings`` of the release 1.2 sign-off
 

@@ -25,7 +25,7 @@ if {[info exists ::env(ECO_RENAME)]} {
     set renamed 0
     foreach net [$block getNets] {
         set name [$net getName]
-        if {[regsub {\$func\$/[^$:]*/rtl/} $name {$func$rtl/} short]} {
+        if {[regsub {\$func\$[^:]*?(rtl\\?/)} $name {$func$\1} short]} {
             $net rename $short
             incr renamed
         }
