@@ -179,3 +179,4 @@ Records
    route_05
    eco_abort_01
    eco_abort_02
+   eco_start_01

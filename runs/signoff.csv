@@ -31,3 +31,19 @@ dce_abort,setup_slack_ns,0.015334
 dce_abort,synth_cells,70521
 dce_abort,timed_endpoints,31090
 dce_abort,wire_length_um,395933
+dce_start,bench_cycles_per_pixel,32
+dce_start,bench_steady_from_ns,263.6
+dce_start,bench_steady_to_ns,8054.8
+dce_start,cell_area_um2,9650.9
+dce_start,core_area_um2,28611.2
+dce_start,die_area_um2,30103
+dce_start,excepted_endpoints,136
+dce_start,exceptions,14
+dce_start,hold_slack_ns,0.004407
+dce_start,max_delays_ns,0.943
+dce_start,period_ns,0.943
+dce_start,power_mw,53.8641
+dce_start,setup_slack_ns,0.015334
+dce_start,synth_cells,70581
+dce_start,timed_endpoints,31110
+dce_start,wire_length_um,396216

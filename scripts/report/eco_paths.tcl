@@ -36,6 +36,10 @@ puts "corner $corner, [expr {$check eq "max" ? "setup" : "hold"}] slack in ps"
 foreach {kind name} $names {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
+        set name [string map {[ \\[ ] \\]} $name]
+        set inst [$block findInst $name]
+    }
+    if {$inst eq "NULL"} {
         puts "eco_paths: $name is not in the database"
         exit 1
     }

@@ -4,13 +4,19 @@
 
 <img src="runs/eco_abort_02.png" width="360" alt="routed dce of release 1.1: line-buffer macros in the west corners, window and interpolators in the strip between them, MAC columns in the east half, the abort ECO cells in magenta at the south edge">
 
+## Release 1.2 (in progress)
+
+Release 1.2 implements revision 1.2 of Interface, which closes review finding E7: a short core reset that ends just after a start write let the core take the request that the APB side had cancelled, so that a frame ran while BUSY read 0. The core now reports each reset with a token and takes no start request until the APB side has acknowledged it (Plan, Revision 1.2). The shortest reset pulse on either pin is 1.3 ns, derived in Interface (Minimum reset pulse), in place of the 15 ns that releases 1.0 and 1.1 need. The RTL and testbench changes are the patch `eco/start/start.patch`, applied after `eco/abort/abort.patch` to a copy of the frozen sources, and the ECO on the release 1.1 database adds six flip-flops and 93 gates beside the APB registers and the sequencer, removes 49 gates and moves no cell. Its configuration is `signoff/dce_start.toml`, under the same limits, with a `[frozen]` table and goals on the cells and nets that the ECO may touch. `make signoff` builds and signs off release 1.2, `make signoff-1.1` release 1.1 and `make signoff-1.0` release 1.0.
+
+**Release 1.2 is not signed off yet.** Its release run, one uninterrupted `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, has not been made. The development run eco-start-01 built the ECO on a rebuilt release 1.1 database, and its figures are in `runs/eco_start_01.rst`. The bench test `reset_sweep` fails on release 1.1 in 91 of 411 cases, all in the E7 window, and passes on release 1.2 (record eco-start-01).
+
 ## Release 1.1
 
 Release 1.1 implements revision 1.1 of Interface, which adds the abort interrupt (IRQ_STATUS.ABORT and IRQ_ENABLE.ABORT_EN), as a functional ECO on the final database of release 1.0. The RTL and testbench changes are the patch `eco/abort/abort.patch`, which make applies to a copy of the frozen sources, and the ECO adds two scan flip-flops and 42 gates beside the APB registers, removes 8 gates and moves no cell. Its configuration is `signoff/dce_abort.toml`, under the same limits, with a `[frozen]` table and goals on the cells and nets that the ECO may touch.
 
 Release 1.1 is commit `58e0e65` and its run eco-abort-02. A clean checkout of that commit with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release` once, without interruption: the release 1.0 flow to GDS, the timing ECO, the abort ECO with its fill, report and GDS, the sign-off, the project's own checks, the views and their read-back, and the make exited with status 0. On the abort database `signoff run signoff/dce_abort.toml --release` gives **SIGNOFF PASS** at level `dce` in both modes at the slow, typical and fast corners (30 checks passed, `frozen` and the ECO goals among them), and no item is pending. The project's own checks pass on it: the four-state simulation, the scan shift through all 16 chains (chain 15 has 56 flip-flops), the SLVT share, the floorplan and scan targets, and idle power on extracted parasitics in both idle cases at SS and TT. `make views` built the hand-off views of that database, and `make views-check` read them back without disagreement (both models within 0.03 ps of the flat netlist).
 
-**Release 1.1 is signed off.** The run rebuilt the release 1.0 database and the abort ECO with the same DEF as the development runs route-05 and eco-abort-01, and every sign-off figure but the RTL simulation time equals that of eco-abort-01, whose `--record` run wrote the `dce_abort` rows of `runs/signoff.csv`. Commits after `58e0e65` change documents and records only. The figures below are from eco-abort-02.
+**Release 1.1 is signed off.** The run rebuilt the release 1.0 database and the abort ECO with the same DEF as the development runs route-05 and eco-abort-01, and every sign-off figure but the RTL simulation time equals that of eco-abort-01, whose `--record` run wrote the `dce_abort` rows of `runs/signoff.csv`. The commits after `58e0e65` add release 1.2 beside it and generalize the ECO scripts that release 1.1 shares. With them `make signoff-1.1` on a rebuilt release 1.1 database exited with status 0, with SIGNOFF PASS from `signoff/dce_abort.toml` (30 passed), the own checks passing and the views read back (record eco-start-01). The figures below are from eco-abort-02.
 
 ## Targets
 
@@ -50,8 +56,9 @@ Closed in route-05 for release 1.0, and again in eco-abort-02 for release 1.1: s
 
 Open, with none of them failing a check:
 
-- A core reset pulse shorter than about one `apb_clk` period that ends just after a start write lets the core take the request that the APB side cancels (Design review, E7), in release 1.0 as well. The fix is a change in the core's start handshake and is not part of this ECO. Until then the cluster holds `core_rst_n` for at least 15 ns, a bound found by reasoning and not simulated.
-- A second draw of mutants (`--seed 2`) on the release 1.1 bench catches 29 of 30 and 19 of 20. The two survivors change no port under the sign-off's simulator: a shift-amount bit in the read network, whose out-of-range index Verilator folds back onto the unchanged byte where four-state semantics would give X, and the reset value of the sequencer's row counter, which is overwritten when a frame is taken, before any use.
+- In releases 1.0 and 1.1 a core reset pulse shorter than about one `apb_clk` period that ends just after a start write lets the core take the request that the APB side cancels (Design review, E7). With them the cluster holds `core_rst_n` for at least 15 ns. The bench test `reset_sweep` of release 1.2 fails on release 1.1 for pulses of 1.3 to 9 ns and passes at 16 ns (record eco-start-01). Release 1.2 fixes it.
+- A second draw of mutants (`--seed 2`) on the release 1.2 bench catches 27 of 30 and 19 of 20. Besides the read-network shift index below, two mutants of the core reset synchronizer, which move the core's release from reset by a cycle, and one that lets the APB side acknowledge a core reset in the cycle in which it first sees it, survive. No test yet measures the core's release cycle or how long STATUS.CORE_RESET stays 1.
+- A second draw of mutants (`--seed 2`) on the release 1.1 bench catches 29 of 30 and 19 of 20. The two survivors change no port under the sign-off's simulator: a shift-amount bit in the read network, whose out-of-range index Verilator folds back onto the unchanged byte where four-state semantics would give X, and the reset value of the sequencer's row counter, which is overwritten when a frame is taken, before any use. The bench cannot assert the index's range, because it may not reach inside the design.
 - The worst setup path runs from the row 3 channel gate of the window, whose branch stays 33 ps later than its aim (record tree-01). Setup at SS has 15.3 ps of margin.
 - Hold at FF has 4.4 ps of margin, so the cluster should time the block flat with its netlist and parasitics.
 - The timing ECO's detailed router can stop with DRT-1231 on an unchanged scan-enable pin of a mirrored window flip-flop (route-03, route-04). The timing ECO routes from the guides without old wires and keeps its retry (record eco-01), and the abort ECO keeps the same retry. Neither stopped in route-05, eco-abort-01 or eco-abort-02.
