@@ -79,7 +79,13 @@ Picture
 
 Drawn by ``scripts/layout_image.py`` from this run's database with ``HIGHLIGHT`` set to ``eco_cells.txt`` and ``WINDOW="82 0 116 41.4"``: the south edge beside the APB registers and the sequencer, with the ECO cells in magenta.
 
+After the bench was merged into the patch, ``signoff run signoff/dce_start.toml -j 8 --record`` on the same database, with the copy written again from both patches, gave SIGNOFF PASS (29 passed, gatesim and mutants among them) and wrote the ``dce_start`` rows of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS dce_start: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 Not yet run
 -----------
 
-The own checks, the views and the gate-level bench of the new testbench on the release 1.2 database, and the release run itself.
+The own checks and the views on the release 1.2 database, and the release run itself.
