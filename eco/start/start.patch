@@ -387,7 +387,102 @@
      rates(100, 100, 100, 100);
      apb_write(IRQ_ENABLE, 32'h1);
      foreach (delays[i]) begin
-@@ -1645,10 +1712,8 @@
+@@ -1433,6 +1500,94 @@
+     end
+   endtask
+ 
++  // STATUS read after an APB reset alone, with its setup phase in the given
++  // apb_clk cycle counted from the first one out of reset
++
++  task automatic apb_reset_read_status(int setup_cycle, output logic [31:0] data, input bit held = 0);
++    @(posedge apb_clk);
++    #0.6;
++    if (!held)
++      apb_reset_now();
++    #(MIN_PULSE + 0.2);
++    apb_reset_release();
++    repeat (setup_cycle) @(posedge apb_clk);
++    apb_read(STATUS, data);
++  endtask
++
++  // Joint reset, APB pin released first and core_rst_n a whole number of
++  // core_clk cycles later at the given phase. The token is then 1 only if the
++  // core was still in reset when it saw the APB reset end, and an APB reset
++  // alone reads it back as CORE_RESET in the first cycle.
++
++  task automatic joint_reset_token(int cycles, real phase, output bit token);
++    logic [31:0] data;
++    @(negedge core_clk);
++    core_reset_apply(-1);
++    apb_reset_now();
++    #6.0;
++    @(posedge core_clk);
++    #0.3;
++    apb_reset_release();
++    repeat (cycles) @(posedge core_clk);
++    #(phase);
++    core_reset_release();
++    apb_cycles(12);
++    apb_reset_read_status(1, data);
++    token = data[1];
++  endtask
++
++  task automatic test_reset_token();
++    bit early [7];
++    bit late [7];
++    bit token;
++    real phases [2] = '{0.1, period_ns - 0.15};
++    logic [31:0] data;
++
++    // release early and late in the same core_clk cycle, same token expected
++    for (int cycles = 1; cycles <= 6; cycles++) begin
++      joint_reset_token(cycles, phases[0], early[cycles]);
++      joint_reset_token(cycles, phases[1], late[cycles]);
++      if (early[cycles] != late[cycles])
++        fail($sformatf("token %b for core_rst_n released %0.2f ns after core_clk edge %0d from the APB release, %b for %0.2f ns",
++                       early[cycles], phases[0], cycles, late[cycles], phases[1]));
++      if (cycles > 1 && early[cycles - 1] && !early[cycles])
++        fail($sformatf("token 0 for core_rst_n released at core_clk edge %0d after the APB release, 1 at edge %0d",
++                       cycles, cycles - 1));
++    end
++    if (early[1] || !early[6])
++      fail($sformatf("token %b and %b for core_rst_n released 1 and 6 core_clk cycles after the APB release",
++                     early[1], early[6]));
++
++    // token at 1, CORE_RESET in the first two cycles only
++    for (int setup_cycle = 1; setup_cycle <= 3; setup_cycle++) begin
++      apb_reset_read_status(setup_cycle, data);
++      if (data[1] != (setup_cycle <= 2))
++        fail($sformatf("STATUS.CORE_RESET %b in cycle %0d after an APB reset alone with the token at 1",
++                       data[1], setup_cycle));
++    end
++
++    // A core reset alone with the acknowledgement at 0 sets the token to 1.
++    // apb_rst_n falls one core_clk cycle before core_rst_n rises, which leaves
++    // the core in reset for three cycles after both pins, so the token is 0.
++    foreach (phases[i]) begin
++      joint_reset_token(1, 0.1, token);
++      @(negedge core_clk);
++      core_reset_apply(-1);
++      #6.0;
++      @(posedge core_clk);
++      #0.3;
++      apb_reset_now();
++      @(posedge core_clk);
++      #(phases[i]);
++      core_reset_release();
++      apb_cycles(12);
++      apb_reset_read_status(1, data, 1);
++      if (data[1])
++        fail($sformatf("token 1 with core_rst_n released %0.2f ns after the first core_clk edge of the APB reset",
++                       phases[i]));
++    end
++  endtask
++
+   task automatic test_registers();
+     logic [31:0] data;
+     logic [11:0] unmapped [14] = '{12'h014, 12'h018, 12'h01c, 12'h020, 12'h024, 12'h040, 12'h080,
+@@ -1645,10 +1800,8 @@
      wait_idle();
      apb_check(IRQ_STATUS);
  
@@ -400,7 +495,7 @@
      for (int width = 1; width <= 4; width++) begin
        apb_write(IRQ_STATUS, 32'h2);
        next_frame = 1;
-@@ -1657,7 +1722,7 @@
+@@ -1657,7 +1810,7 @@
          begin
            wait (apb_psel && !apb_penable);
            @(posedge apb_clk);
@@ -409,7 +504,7 @@
          end
        join
        core_cycles(60);
-@@ -1821,6 +1886,229 @@
+@@ -1821,6 +1974,229 @@
      apb_check(IRQ_STATUS);
    endtask
  
@@ -639,7 +734,7 @@
    // run
  
    bit go = 0;
-@@ -1841,7 +2129,7 @@
+@@ -1841,7 +2217,7 @@
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
      random_state = 32'h9e37_79b9 ^ seed;
@@ -648,7 +743,15 @@
        fail("unknown test");
  
      fork
-@@ -1953,6 +2241,15 @@
+@@ -1929,6 +2305,7 @@
+       test_apb_reset();
+       test_apb_release();
+       test_done_reset();
++      test_reset_token();
+       conclude();
+     end
+   end
+@@ -1953,6 +2330,15 @@
      wait (go);
      if (test == "abort") begin
        test_abort();
