@@ -75,18 +75,21 @@ The project needs the installed `signoff` command (the sign-off: only its SIGNOF
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function group with coverage and mutants, the release 1.1 bench on its patched copy, COLUMNS lint, four-state simulation, the flow through global placement with its checks, the early sign-off of the placed database, floorplan and scan targets, scan shift |
+| `make ci` | the test command: the lock check, the function group with coverage and mutants, the release 1.2 bench on its patched copy, COLUMNS lint, four-state simulation, the flow through global placement with its checks, the early sign-off of the placed database, floorplan and scan targets, scan shift |
 | `make place`, `make final` | synthesis to placement, or on through the clock tree and routing to GDS, under `build/flow/` |
 | `make eco` | the timing ECO of the routed database (flow variant `eco`, the final database of release 1.0) with its report and GDS |
 | `make abort` | release 1.1: the patch in `eco/abort/` applied to a copy under `build/abort/src`, its synthesis, the abort ECO on the release 1.0 database and its fill, report and GDS (flow variant `abort`) |
-| `make views` | the hand-off views of the release 1.1 database under `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode |
+| `make start` | release 1.2: both patches applied to a copy under `build/start/src`, its synthesis, the start ECO on the release 1.1 database and its fill, report and GDS (flow variant `start`) |
+| `make views` | the hand-off views of the release 1.2 database under `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode |
 | `make views-check` | reads the views back as the cluster will and stops at the first disagreement |
 | `make idle-power` | idle power at SS and TT on the placed netlist, an estimate on placement parasitics (the routed database is measured on extracted parasitics by `make signoff`) |
-| `make signoff` | release 1.1 from a clean checkout: the release 1.0 flow, both ECOs, `signoff/dce_abort.toml`, the project's own checks, the views and their read-back (hours; outside CI) |
+| `make signoff` | release 1.2 from a clean checkout: the release 1.0 flow, the timing ECO, the abort and start ECOs, `signoff/dce_start.toml`, the project's own checks, the views and their read-back (hours; outside CI) |
+| `make signoff-1.1` | release 1.1, with `signoff/dce_abort.toml` and its views under `build/views-1.1/` |
 | `make signoff-1.0` | release 1.0 alone, with `signoff/dce.toml` and its views under `build/views-1.0/` |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, which compare the main figures with `runs/signoff.csv` |
 | `signoff run signoff/dce.toml --only design,bench` | the release 1.0 testbench on the frozen RTL |
 | `signoff run signoff/dce_abort.toml --only design,bench` | the release 1.1 testbench on the patched copy (after `make abort-source`) |
+| `signoff run signoff/dce_start.toml --only design,bench` | the release 1.2 testbench on the patched copy (after `make start-source`) |
 
 Every flow stage runs only when the content of its inputs has changed (`scripts/stages.py`, stamps under `build/stamps/`), so a new checkout with a recovered build folder reuses the databases it holds.
 
