@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The engine is delivered as one hard macro, ``dce``, and the NPU holds two of them, one in each cluster. The cluster builds its own clock tree, power grid and timing around each engine from the views below, and needs nothing else from the block beyond the ports and registers of Interface. Every figure names its run. The release database of release 1.0 is that of run route-05. Its floorplan, pins and scan chains are those of route-03, which some tables below name. Release 1.1 changes two APB registers by an ECO on that database, and Revision 1.1 below gives what the cluster sees differently.
+The engine is delivered as one hard macro, ``dce``, and the NPU holds two of them, one in each cluster. The cluster builds its own clock tree, power grid and timing around each engine from the views below, and needs nothing else from the block beyond the ports and registers of Interface. Every figure names its run. The release database of release 1.0 is that of run route-05. Its floorplan, pins and scan chains are those of route-03, which some tables below name. Release 1.1 changes two APB registers by an ECO on that database, and release 1.2 changes the start handshake by a second ECO on the database of release 1.1. Revision 1.1 and Revision 1.2 below give what the cluster sees differently.
 
 Views
 -----
@@ -257,7 +257,7 @@ The cluster's tree must treat each clock pin of the block as a sink with the mea
 Resets
 ------
 
-Both resets may be asserted asynchronously and are released inside the block, two cycles of their own clock after the pin is released. ``core_rst_n`` must be held asserted for at least 15 ns (three ``apb_clk`` periods). A shorter pulse that ends just after a start write can let the core take the start request that the APB side cancels, so that a frame runs while BUSY reads 0 (Design review, E7). Each reset pin is bounded to one ``core_clk`` period from the pin to its reset synchronizers and has no hold or removal check, so the cluster's reset tree needs no balance with either clock.
+Both resets may be asserted asynchronously and are released inside the block, two cycles of their own clock after the pin is released. In release 1.2 a pulse on either pin must last at least 1.3 ns, which Interface (Minimum reset pulse) derives from the reset synchronizers' minimum pulse width and the bound on the reset paths, and both clocks must run while it is asserted, with ``core_clk`` at least as fast as ``apb_clk``. Releases 1.0 and 1.1 need ``core_rst_n`` held for at least 15 ns (three ``apb_clk`` periods), because a shorter pulse that ends just after a start write can let the core take the start request that the APB side cancels, so that a frame runs while BUSY reads 0 (Design review, E7). Each reset pin is bounded to one ``core_clk`` period from the pin to its reset synchronizers and has no hold or removal check, so the cluster's reset tree needs no balance with either clock.
 
 A core reset alone aborts the running frame and empties the block's queues, and the APB registers keep their values. An APB reset alone returns the registers to their reset values, and the core finishes its running frame without reporting it. Interface (Resets) gives the outcome of each reset in every phase of the start and done handshakes. The four stream partners of one engine (feature and offset sources, the weight buffer and the partial-sum sink) must share ``core_rst_n`` with it, because the streams carry no frame markers. A core reset then restarts every stream at a frame boundary.
 
@@ -390,7 +390,73 @@ Release 1.1 implements revision 1.1 of Interface, which adds IRQ_STATUS.ABORT an
 
 The two new registers are ``u_apb_regs/irq_abort$_SDFFE_PN0P_`` and ``u_apb_regs/irq_abort_enable$_SDFFE_PN0P_``. In chain 15 the first follows ``u_apb_regs/irq$_SDFF_PN0_`` and the second follows the first. Every sign-off slack of eco-abort-01 lies within 0.5 ps of that of route-05, and the ``core_clk`` arrivals above within 0.1 ps. The views of the eco-abort-01 database were built and read back, and both timing models agree with its flat netlist within 0.03 ps. A driver that writes ones to the unused bits of IRQ_ENABLE enables the abort interrupt in release 1.1 and must clear IRQ_STATUS.ABORT (Interface, Revisions).
 
+Revision 1.2
+------------
+
+Release 1.2 implements revision 1.2 of Interface, in which the core reports each reset to the APB side with a reset token and takes no start request until the APB side has acknowledged it. It is release 1.1 with an ECO in the APB registers and the sequencer, so ports, pins, the outline, the macros, the power grid and the clock trees are those of release 1.0, and every cell of release 1.1 that the ECO keeps stays in its place. The figures below are from the ECO database of the release run eco-start-02.
+
+.. list-table:: Changes from release 1.1
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Shortest reset pulse on ``core_rst_n``
+     - 15 ns
+     - 1.3 ns, the same as on ``apb_rst_n``
+   * - Scan chain 6 (``core_clk``)
+     - 488 flip-flops
+     - 490 flip-flops
+   * - Scan chain 15 (``apb_clk``)
+     - 56 flip-flops
+     - 58 flip-flops
+   * - Scan flip-flops in total
+     - 7,364
+     - 7,368
+   * - ``core_clk`` register pins, mean arrival at SS and FF
+     - 400.8 ps and 216.8 ps
+     - 400.8 ps and 216.8 ps, with three more register pins
+   * - ``apb_clk`` register pins, mean arrival at SS and FF
+     - 63, 72.3 ps and 38.9 ps
+     - 66, 72.8 ps and 39.2 ps
+   * - Cells, cell area
+     - 73,829, 9,645.6 um2
+     - 73,879, 9,650.9 um2
+
+Every chain still has an even length, so every chain returns its pattern true. The ECO adds six flip-flops. Four of them are scan flip-flops stitched into the chain that passes beside them, and the other two are first synchronizer stages, which stay out of the chains as the other first stages do.
+
+.. list-table:: New flip-flops of release 1.2
+   :header-rows: 1
+
+   * - Flip-flop
+     - Clock
+     - Scan position
+   * - ``u_seq/reset_token$_DFFE_PN_``
+     - ``core_clk``
+     - chain 6, after ``u_seq/row[8]$_SDFFE_PP0P_``
+   * - ``u_seq/u_sync/stage1[3]$_DFF_P_``
+     - ``core_clk``
+     - none
+   * - ``u_seq/u_sync/stage2[3]$_DFF_P_``
+     - ``core_clk``
+     - chain 6, after ``u_seq/out_row[1]$_SDFFE_PP0P_``
+   * - ``u_apb_regs/reset_token_ack$_SDFFE_PN0P_``
+     - ``apb_clk``
+     - chain 15, after ``u_apb_regs/done_armed$_SDFFE_PN0N_``
+   * - ``u_apb_regs/u_sync/stage1[3]$_DFF_P_``
+     - ``apb_clk``
+     - none
+   * - ``u_apb_regs/u_sync/stage2[3]$_DFF_P_``
+     - ``apb_clk``
+     - chain 15, after ``u_apb_regs/done_ack$_SDFFE_PP0P_``
+
+The token crosses from ``core_clk`` to ``apb_clk`` and the acknowledgement back through the two new synchronizers. The register ``u_apb_regs/core_down_seen$_SDFF_PN0_`` of release 1.1 lost its synchronous reset and is ``u_apb_regs/core_down_seen$_DFF_P_`` in release 1.2, at the same site and in the same chain position. The next-state logic of seven more APB registers (``busy``, ``done_ack``, ``irq_abort``, ``irq_done``, ``pending``, ``prdata[1]`` and ``start_req``) and of ``u_seq/armed`` changed in place.
+
+Every functional-mode sign-off slack of eco-start-02 lies within 0.1 ps of that of release 1.1, with +15.3 ps of setup at SS and +4.4 ps of hold at FF. The shift-mode setup slack is up to 2.0 ps smaller, because the three new ``apb_clk`` flip-flops load the leaf that launches the worst crossing path into the core. The paths through the new and changed registers have at least 314.6 ps of setup slack at SS and 17.2 ps of hold slack at FF. The views of the eco-start-02 database were built and read back, and both timing models agree with its flat netlist within 0.03 ps. Net names in the netlist and parasitics of release 1.2 carry no checkout path, so the views are the same from any checkout.
+
 Sign-off
 --------
 
-The release database is that of run route-05, one uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` of commit ``d4db21b`` from a clean checkout. It gives SIGNOFF PASS with the release bars in both modes at the three corners, with +15.3 ps of setup slack at the slow corner and +4.4 ps of hold slack at the fast corner. The project's own checks pass on it, and the views were built from it and read back without disagreement. Hold inside the block has 4.4 ps of margin at FF, which flat timing at the cluster level must confirm. The README lists the targets against the measured figures.
+The release database of release 1.0 is that of run route-05, one uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` of commit ``d4db21b`` from a clean checkout. It gives SIGNOFF PASS with the release bars in both modes at the three corners, with +15.3 ps of setup slack at the slow corner and +4.4 ps of hold slack at the fast corner. The project's own checks pass on it, and the views were built from it and read back without disagreement. Hold inside the block has 4.4 ps of margin at FF, which flat timing at the cluster level must confirm. The README lists the targets against the measured figures.
+
+The release database of release 1.2 is that of run eco-start-02, one uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` of commit ``97b8a66`` from a clean checkout, which rebuilt release 1.0, the timing ECO and both functional ECOs. It gives SIGNOFF PASS with the release bars in both modes at the three corners, with the setup and hold slack of release 1.0. The project's own checks pass on it, and its views were built and read back without disagreement. The cluster should take the views of release 1.2 and hold both reset pins for at least 1.3 ns.

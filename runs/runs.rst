@@ -154,6 +154,26 @@ Every run uses ``core_clk`` at 943 ps. Setup figures are at the slow corner (SS,
      - 0 (router), 0 (sign-off deck beyond stock markers)
      - 9,646 (73,829 cells)
 
+   * - eco-start-01
+     - ``ec3b63b`` on a rebuilt release 1.1 database (release 1.2, development run)
+     - start ECO, its fill, report and GDS, full sign-off of ``signoff/dce_start.toml``
+     - +15.3 (sign-off, SS)
+     - 0
+     - +4.4 (sign-off, FF)
+     - not run (incremental global route of 159 nets)
+     - 0 (router), 0 (sign-off deck beyond stock markers)
+     - 9,651 (73,879 cells)
+
+   * - eco-start-02
+     - ``97b8a66``, clean checkout (release 1.2)
+     - release run: release 1.0 flow, timing ECO, abort and start ECOs, full sign-off of ``signoff/dce_start.toml --release``, own checks, views
+     - +15.3 (sign-off, SS)
+     - 0
+     - +4.4 (sign-off, FF)
+     - 0 (global route of release 1.0); not run for the 159 nets of the start ECO
+     - 0 (router), 0 (sign-off deck beyond stock markers)
+     - 9,651 (73,879 cells)
+
 Records
 -------
 
@@ -180,3 +200,4 @@ Records
    eco_abort_01
    eco_abort_02
    eco_start_01
+   eco_start_02
