@@ -50,7 +50,7 @@ Release 1.0 is commit `d4db21b` and its run route-05. A clean checkout of that c
 
 The RTL is frozen at commit `0dc7bbf` (see the plan, RTL freeze), and the outline is frozen at a die of 196.29 x 153.36 um.
 
-The figures of release 1.0 are in its record, `runs/route_05.rst`, and in `runs/signoff.csv`. Release 1.0 is still built and signed off by its own target, `make signoff-1.0`: the release run of `58e0e65` rebuilt its final database with the same DEF as route-05, and `make signoff-1.0` of that commit on the same database (without `--release`) exited with status 0, with SIGNOFF PASS from `signoff/dce.toml` (29 passed, `record` within 2% of route-05), the own checks passing and the views of release 1.0 read back (record eco-abort-02).
+The figures of release 1.0 are in its record, `runs/route_05.rst`, and in `runs/signoff.csv`. Release 1.0 is still built and signed off by its own target, `make signoff-1.0`: the release run of `58e0e65` rebuilt its final database with the same DEF as route-05, and `make signoff-1.0` of that commit on the same database (without `--release`) exited with status 0, with SIGNOFF PASS from `signoff/dce.toml` (29 passed, `record` within 2% of route-05), the own checks passing and the views of release 1.0 read back (record eco-abort-02). `make signoff-1.0` of `97b8a66` passed the same way on the release 1.0 database that the release run of release 1.2 rebuilt (record eco-start-02).
 
 ## Closed and open
 
