@@ -161,7 +161,7 @@ The interface change of revision 1.1 (the abort interrupt) and the plan of its E
      - A start is written, and a core reset pulse of 0.25 ns ends at least one ``core_clk`` cycle before the ``apb_clk`` edge that follows the write. The core leaves reset before the request reaches it, so it arms and takes the request as a new one, while the APB side, which sees the reset two ``apb_clk`` edges after the pin, cancels it with BUSY at 1. STATUS then reads 0 and IRQ_STATUS 0x2 while ``feat_ready`` is 1 and a frame runs. In a scratch simulation every release from 3.0 ns to 0.7 ns before that edge failed. Release 1.0 behaves the same, without ABORT.
      - serious
      - Closed by revision 1.2. The core reports each reset with a token and takes no request until the APB side has acknowledged it (Plan, Revision 1.2). Releases 1.0 and 1.1 keep the fault, and Integration asks for ``core_rst_n`` pulses of at least 15 ns with them.
-     - bench test ``reset_sweep``, which fails on release 1.1 in this window and passes on release 1.2 on RTL and netlists (record eco-start-01)
+     - bench test ``reset_sweep``, which fails on release 1.1 in this window and passes on release 1.2 on RTL and netlists (records eco-start-01 and eco-start-02)
 
 Revision 1.2
 ------------
@@ -191,7 +191,7 @@ The reset token of revision 1.2 and the plan of its ECO on the release 1.1 datab
      - With the acknowledgement copying the token in APB reset, and the token loading the inverse of the acknowledgement in core reset, neither register's reset value is known until the other's is. ``apb_rst_n`` released 1.3 ns after power-up left both unknown for good, and the first start was never taken.
      - minor
      - The APB reset clears the acknowledgement to 0, and a core reset during an APB reset sets the token to 0, so both are known after any reset of the specified width.
-     - four-state simulation (``scripts/checks/four_state.sh``) on the release 1.2 netlist
+     - four-state simulation (``scripts/checks/four_state.sh``) on the release 1.2 netlist (eco-start-02), and bench test ``test_reset_token`` in the ``apb_reset`` run, which checks that a core reset during an APB reset leaves the token at 0
    * - F4 Clock-ratio derivation
      - The plan compared three ``core_clk`` cycles with two ``apb_clk`` cycles, which fails at equal clocks, the limit that it then stated.
      - minor
@@ -201,5 +201,5 @@ The reset token of revision 1.2 and the plan of its ECO on the release 1.1 datab
      - The Revisions row named only the ``core_rst_n`` minimum. The release 1.1 bench drives ``apb_rst_n`` pulses of 0.3 and 0.9 ns, now below the specified minimum. The crossing reason of the new synchronizers claimed an ordering that F1 breaks.
      - minor
      - The Revisions row gives both minimums and the clock condition, the release 1.2 bench drives no reset pulse shorter than 1.3 ns, and the crossing reason states only what the synchronizers need.
-     - ``crossings`` of the release 1.2 sign-off
+     - ``crossings`` of the release 1.2 sign-off (eco-start-02)
 
