@@ -60,7 +60,7 @@ route-image:
 	openroad -python -exit scripts/layout_image.py $(FINAL)/6_final.odb build/flow/dce_route.png
 
 clean:
-	rm -rf build/flow build/stamps build/abort build/start
+	rm -rf build/flow build/stamps build/abort build/start build/size
 
 # checks of our own on the placed design
 check-floorplan:
@@ -69,14 +69,14 @@ check-floorplan:
 idle-power:
 	THREADS=8 scripts/power/idle_power.sh $(RESULTS)/3_place.odb build/power/placed
 
-# continuous integration: function, with the release 1.2 bench on its patched copy,
+# continuous integration: function, with the release 1.3 bench on its patched copy,
 # lint, the flow through global placement and the early sign-off of its database
 SIGNOFF_JOBS ?= 8
 
 ci:
 	signoff run signoff/dce.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
-	$(MAKE) --no-print-directory start-source
-	signoff run signoff/dce_start.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-start
+	$(MAKE) --no-print-directory size-source
+	signoff run signoff/dce_size.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-size
 	scripts/lint_columns.sh
 	scripts/checks/four_state.sh
 	$(MAKE) --no-print-directory ci-place
@@ -105,23 +105,26 @@ define release_checks
 endef
 
 # Release 1.0: flow to GDS with the timing ECO. Release 1.1: the abort ECO on it.
-# Release 1.2, the default: the start ECO on release 1.1. Each rebuilds the releases
-# below it from a clean checkout.
+# Release 1.2: the start ECO on release 1.1. Release 1.3, the default: the size ECO on
+# release 1.2. Each rebuilds the releases below it from a clean checkout.
 signoff-1.0: eco
 	$(call release_checks,dce,$(FINAL),,-1.0)
 
 signoff-1.1: abort
 	$(call release_checks,dce_abort,$(ABORT),$(ABORT_SOURCE),-1.1)
 
-signoff: start
-	$(call release_checks,dce_start,$(START),$(START_SOURCE))
+signoff-1.2: start
+	$(call release_checks,dce_start,$(START),$(START_SOURCE),-1.2)
 
-.PHONY: signoff-1.0 signoff-1.1 signoff
+signoff: size
+	$(call release_checks,dce_size,$(SIZE),$(SIZE_SOURCE))
 
-# hand-off views of the release 1.2 database: the timing model at each corner in a
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff
+
+# hand-off views of the release 1.3 database: the timing model at each corner in a
 # session of its own, the layout abstract, standalone constraints by mode, and the
 # GDS, netlist and parasitics as the flow wrote them
-VIEWS_FINAL ?= $(START)
+VIEWS_FINAL ?= $(SIZE)
 VIEWS_DIR ?= build/views
 VIEWS = VIEWS_DB=$(VIEWS_FINAL)/6_final.odb VIEWS_SPEF=$(VIEWS_FINAL)/6_final.spef VIEWS_DIR=$(abspath $(VIEWS_DIR))
 
@@ -162,8 +165,9 @@ eco-run:
 .PHONY: eco eco-run
 
 # Functional ECOs, each a flow variant of its own on the final database of the release
-# before it. Release 1.1 adds the abort interrupt (abort) on release 1.0, and release
-# 1.2 the reset token of the start handshake (start) on release 1.1. The patches are
+# before it. Release 1.1 adds the abort interrupt (abort) on release 1.0, release 1.2
+# the reset token of the start handshake (start) on release 1.1, and release 1.3 the
+# core's copy of SIZE that an APB reset leaves alone (size) on release 1.2. The patches are
 # applied to a copy of the frozen sources, the copy is synthesized as the flow does,
 # the changed registers' cones go into the database, and fill, the flow's final
 # report and GDS follow as a stage of their own.
@@ -171,6 +175,8 @@ ABORT = $(CURDIR)/build/flow/results/asap7/dce/abort
 ABORT_SOURCE = build/abort/src
 START = $(CURDIR)/build/flow/results/asap7/dce/start
 START_SOURCE = build/start/src
+SIZE = $(CURDIR)/build/flow/results/asap7/dce/size
+SIZE_SOURCE = build/size/src
 
 abort_PATCHES = eco/abort/abort.patch
 abort_BEFORE = $(RESULTS)/1_2_yosys.v rtl
@@ -179,8 +185,11 @@ start_PATCHES = eco/abort/abort.patch eco/start/start.patch
 start_BEFORE = $(CURDIR)/build/abort/netlist/eco.v $(ABORT_SOURCE)/rtl
 start_DATABASE = $(ABORT)
 start_RENAME = ECO_RENAME=1
+size_PATCHES = $(start_PATCHES) eco/size/size.patch
+size_BEFORE = $(CURDIR)/build/start/netlist/eco.v $(START_SOURCE)/rtl
+size_DATABASE = $(START)
 
-ECO_VARIANTS = abort start
+ECO_VARIANTS = abort start size
 ECO_RESULTS = $(CURDIR)/build/flow/results/asap7/dce/$*
 
 $(addsuffix -source,$(ECO_VARIANTS)): %-source:
@@ -192,6 +201,7 @@ $(addsuffix -synth,$(ECO_VARIANTS)): %-synth: %-source
 
 abort-eco: abort-synth eco
 start-eco: start-synth abort
+size-eco: size-synth start
 
 $(addsuffix -eco,$(ECO_VARIANTS)): %-eco:
 	$(STAGE) $*_eco -- $(MAKE) --no-print-directory $*-eco-run

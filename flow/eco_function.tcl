@@ -174,6 +174,24 @@ foreach module $eco_modules {
             lappend branches [branch $inst]
         }
     }
+    # a unit that only gains registers is placed by the registers its cones read
+    if {$count == 0} {
+        set unit [lindex [split [lindex $eco_flops($module) 0 0] /] 0]
+        foreach leaf $eco_leaves($module) {
+            lassign $leaf name kind what
+            if {$kind ne "register" || ![string match "$unit/*" $what]} {
+                continue
+            }
+            set inst [$block findInst $what]
+            if {$inst ne "NULL"} {
+                lassign [center $inst] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+                lappend branches [branch $inst]
+            }
+        }
+    }
     set target [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     dict set targets $module $target
     set branches [lsort -unique $branches]

@@ -31,6 +31,22 @@ dce_abort,setup_slack_ns,0.015334
 dce_abort,synth_cells,70521
 dce_abort,timed_endpoints,31090
 dce_abort,wire_length_um,395933
+dce_size,bench_cycles_per_pixel,32
+dce_size,bench_steady_from_ns,263.6
+dce_size,bench_steady_to_ns,8054.8
+dce_size,cell_area_um2,9669.35
+dce_size,core_area_um2,28611.2
+dce_size,die_area_um2,30103
+dce_size,excepted_endpoints,136
+dce_size,exceptions,14
+dce_size,hold_slack_ns,0.004407
+dce_size,max_delays_ns,0.943
+dce_size,period_ns,0.943
+dce_size,power_mw,53.8708
+dce_size,setup_slack_ns,0.015334
+dce_size,synth_cells,70635
+dce_size,timed_endpoints,31190
+dce_size,wire_length_um,396930
 dce_start,bench_cycles_per_pixel,32
 dce_start,bench_steady_from_ns,263.6
 dce_start,bench_steady_to_ns,8054.8

@@ -63,6 +63,14 @@ STAGES = {
     "start_final": ("start_eco", ["flow/eco_function_fill.tcl", "flow/layer_rc.tcl", "flow/final_timing.tcl",
                                   "flow/report.tcl"],
                     "start", ["6_1_fill.", "6_final.", "6_1_merged.", "eco_after.", "eco_fill."], "6_final.gds"),
+    "size_synth": (None, ["flow/config.mk", "constraints/dce_flow.sdc", "constraints/dce_func.sdc"]
+                   + rtl("build/size/src/rtl"),
+                   "size", ["1_", "mem.json", "clock_period.txt"], "1_synth.odb"),
+    "size_eco": (("start_final", "size_synth"), ["scripts/eco/cones.py", "flow/eco_function.tcl"],
+                 "size", ["6_0_eco.", "eco_before.", "eco_cells.", "eco_nets."], "6_0_eco.odb"),
+    "size_final": ("size_eco", ["flow/eco_function_fill.tcl", "flow/layer_rc.tcl", "flow/final_timing.tcl",
+                                "flow/report.tcl"],
+                   "size", ["6_1_fill.", "6_final.", "6_1_merged.", "eco_after.", "eco_fill."], "6_final.gds"),
 }
 ORDER = list(STAGES)
 

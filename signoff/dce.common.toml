@@ -34,7 +34,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.start_req", "u_seq.start_ack", "u_seq.done_req", "u_apb_regs.done_ack"]
-reason = "start and frame done cross as four-phase request and acknowledge handshakes, each level through a dce_sync"
+reason = "start and frame done cross as four-phase request and acknowledge handshakes, each level through a dce_sync. An APB reset makes the core withdraw a done request within four core_clk edges of the pin falling, and the APB side samples the request again no earlier than one apb_clk period after the pin rises, so the withdrawn request is never taken while the apb_clk period is at least four core_clk periods, as Interface (Resets) requires"
 
 [[crossing]]
 scheme = "reset"
@@ -47,12 +47,6 @@ scheme = "reset"
 from = ["apb_rst_n"]
 to = ["u_apb_reset.u_first", "u_apb_reset.u_second", "u_core_view_apb_reset.u_first", "u_core_view_apb_reset.u_second"]
 reason = "the APB reset pin clears only reset synchronizers, one on apb_clk and one on core_clk that lets the core see it"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.width_m1", "u_apb_regs.height_m1"]
-to = ["u_seq.width_m1", "u_seq.height_m1"]
-reason = "SIZE is refused while BUSY, so it is static while a start is pending; the core copies it when it takes the synchronized start request"
 
 # netlist structure
 [[allow]]

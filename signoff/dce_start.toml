@@ -17,6 +17,14 @@ scheme = "synchroniser"
 from = ["u_seq.reset_token", "u_apb_regs.reset_token_ack"]
 reason = "the core's reset token and its acknowledgement are single levels, each through a two-flop dce_sync bit of its own, and no other bit has to agree with either in the same cycle"
 
+# Releases 1.0 to 1.2 send the SIZE register itself to the core. It is refused while
+# BUSY, but an APB reset clears it while the core can still take the request.
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.width_m1", "u_apb_regs.height_m1"]
+to = ["u_seq.width_m1", "u_seq.height_m1"]
+reason = "SIZE is refused while BUSY, so it is static while a start is pending outside an APB reset; the core copies it when it takes the synchronized start request"
+
 [frozen]
 start = "build/flow/results/asap7/dce/abort/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

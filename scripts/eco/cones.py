@@ -10,7 +10,8 @@ PREFIX_cellN and PREFIX_netN (default abort_eco).
 
 When the top module changes too, the units are joined by new ports, so the
 registers of every changed unit are compared and their cones traced across the
-flattened top instead of unit by unit.
+flattened top instead of unit by unit. Registers of other units that read a
+register added to a changed unit are compared as well.
 """
 
 import glob
@@ -238,6 +239,43 @@ def changed_registers(old, new, work, scope=None, cells=None):
     return added, changed, compared
 
 
+def instance_module(netlist_text, top, path):
+    block = module_blocks(netlist_text)[top]
+    kinds = [kind for kind, name in re.findall(r"^\s+(\S+)\s+\\?(\S+)\s*\(", block, re.M) if name == path]
+    if len(kinds) != 1:
+        sys.exit(f"cones: no single instance {path} in {top}")
+    return base_name(kinds[0])
+
+
+def reader_units(module, old, units, cells):
+    """Instances outside the units whose registers' next state reads a register added to them."""
+    old_labels = {register_label(name) for name, cell in old["cells"].items() if is_flop(cell["type"])}
+    readers = {}
+    for cell_name, cell in module["cells"].items():
+        for pin, bits in cell["connections"].items():
+            if cells[cell["type"]]["ports"][pin]["direction"] == "input":
+                readers.setdefault(bits[0], []).append((cell_name, pin))
+    pending = [cell["connections"]["QN"][0] for name, cell in module["cells"].items()
+               if is_flop(cell["type"]) and name.split("/")[0] in units and register_label(name) not in old_labels]
+    seen = set()
+    found = set()
+    while pending:
+        bit = pending.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        for cell_name, pin in readers.get(bit, []):
+            cell = module["cells"][cell_name]
+            if is_flop(cell["type"]):
+                if pin == "D" and cell_name.split("/")[0] not in units and "/" in cell_name:
+                    found.add(cell_name.split("/")[0])
+                continue
+            for other, bits in cell["connections"].items():
+                if cells[cell["type"]]["ports"][other]["direction"] == "output":
+                    pending.append(bits[0])
+    return found
+
+
 def instance_path(netlist_text, top, module):
     block = module_blocks(netlist_text)[top]
     paths = [path for kind, path in re.findall(r"^\s+(\S+)\s+\\?(\S+)\s*\(", block, re.M)
@@ -409,6 +447,8 @@ def main():
         new, new_all = yosys_json(eco_path, top, os.path.join(out, f"{top}_new.json"))
         cells = {name: value for name, value in new_all.items() if name != top}
         cells.update({name: value for name, value in flat_all.items() if name != top and name not in cells})
+        for path in sorted(reader_units(new, flat, units, cells)):
+            units[path] = instance_module(base_text, top, path)
         added, changed, compared = changed_registers(flat, new, out, lambda name: name.split("/")[0] in units, cells)
         report.append(f"{top} (flattened, units {' '.join(sorted(units))}): {compared} registers compared, "
                       f"{len(changed)} changed, {len(added)} added")
