@@ -195,7 +195,7 @@ The reset token of revision 1.2 and the plan of its ECO on the release 1.1 datab
    * - F4 Clock-ratio derivation
      - The plan compared three ``core_clk`` cycles with two ``apb_clk`` cycles, which fails at equal clocks, the limit that it then stated.
      - minor
-     - The condition is one ``core_clk`` period plus setup below two ``apb_clk`` periods, because the core decides from the request as sampled two edges earlier. ``core_clk`` at least as fast as ``apb_clk`` meets it.
+     - The condition is one ``core_clk`` period plus setup below two ``apb_clk`` periods, because the core decides from the request as sampled two edges earlier. The ``apb_clk`` period of at least four ``core_clk`` periods that Interface (Resets) requires meets it.
      - Plan (Revision 1.2), by derivation. The review's model passed the held start at a 9.6 ns ``core_clk``
    * - F5 Revision text and bench out of step
      - The Revisions row named only the ``core_rst_n`` minimum. The release 1.1 bench drives ``apb_rst_n`` pulses of 0.3 and 0.9 ns, now below the specified minimum. The crossing reason of the new synchronizers claimed an ordering that F1 breaks.
@@ -203,3 +203,27 @@ The reset token of revision 1.2 and the plan of its ECO on the release 1.1 datab
      - The Revisions row gives both minimums and the clock condition, the release 1.2 bench drives no reset pulse shorter than 1.3 ns, and the crossing reason states only what the synchronizers need.
      - ``crossings`` of the release 1.2 sign-off (eco-start-02)
 
+Revision 1.3
+------------
+
+Two faults of release 1.2 came from sweeps of APB reset pulses against the start and done handshakes at random clock phases, in simulations outside the project's bench. Revision 1.3 closes G1, and G2 is closed by a bound between the clocks that Interface now states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1 Start taken across an APB reset runs with SIZE cleared
+     - A 6 x 4 start is held behind a frame that an APB reset left without a done. A second APB pulse begins just before that frame's last partial-sum beat. The APB side clears SIZE at the next ``apb_clk`` edge, and the core, which sees the reset only from the third ``core_clk`` edge after the pin falls, takes the held request at the first or second edge and copies 1 x 1. The 6 x 4 streams are then consumed by the wrong frames until a core reset.
+     - serious
+     - Closed by revision 1.3. The core copies SIZE from a register of the APB side that only a start write decided out of reset loads and that no reset clears (Plan, Revision 1.3). Releases 1.0 to 1.2 keep the fault.
+     - bench test ``apb_reset_size`` in the ``apb_reset`` run, which fails on release 1.2 at 22 of its 40 points and passes on release 1.3
+   * - G2 Done taken after an APB reset at a fast ``apb_clk``
+     - With ``apb_clk`` at 1.0 to 1.13 ns, a frame that ends in the first ``core_clk`` cycles of a 1.3 ns APB reset raises ``done_req``, which the core withdraws only when it sees the reset. The APB side leaves reset, arms on a sample of the request low and then takes the short request, so DONE is set one frame early from then on. Interface only required ``core_clk`` to be at least as fast as ``apb_clk``.
+     - minor
+     - Interface (Resets) and Integration require an ``apb_clk`` period of at least four ``core_clk`` periods, 5.3 at the rated clocks, and Plan (Revision 1.2) derives it with the other two bounds on the clocks.
+     - Plan (Revision 1.2), by derivation, and the reason of the handshake crossing in the sign-off configuration. The bench runs only the rated clocks, so no test covers the bound

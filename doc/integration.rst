@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The engine is delivered as one hard macro, ``dce``, and the NPU holds two of them, one in each cluster. The cluster builds its own clock tree, power grid and timing around each engine from the views below, and needs nothing else from the block beyond the ports and registers of Interface. Every figure names its run. The release database of release 1.0 is that of run route-05. Its floorplan, pins and scan chains are those of route-03, which some tables below name. Release 1.1 changes two APB registers by an ECO on that database, and release 1.2 changes the start handshake by a second ECO on the database of release 1.1. Revision 1.1 and Revision 1.2 below give what the cluster sees differently.
+The engine is delivered as one hard macro, ``dce``, and the NPU holds two of them, one in each cluster. The cluster builds its own clock tree, power grid and timing around each engine from the views below, and needs nothing else from the block beyond the ports and registers of Interface. Every figure names its run. The release database of release 1.0 is that of run route-05. Its floorplan, pins and scan chains are those of route-03, which some tables below name. Release 1.1 changes two APB registers by an ECO on that database, release 1.2 changes the start handshake by a second ECO on the database of release 1.1, and release 1.3 the copy of SIZE that the core takes by a third ECO on the database of release 1.2. Revision 1.1, Revision 1.2 and Revision 1.3 below give what the cluster sees differently.
 
 Views
 -----
@@ -195,7 +195,7 @@ The weight source sits across the cluster, which is why its input budget is the 
 Clocks
 ------
 
-``core_clk`` (943 ps) and ``apb_clk`` (5 ns) are asynchronous. The block synchronizes every crossing itself, so the cluster needs no relation between the two clocks. Each clock has its own tree inside the block, starting at its pin on the south edge.
+``core_clk`` (943 ps) and ``apb_clk`` (5 ns) are asynchronous. The block synchronizes every crossing itself, and the cluster must keep the ``apb_clk`` period at least four ``core_clk`` periods. Each clock has its own tree inside the block, starting at its pin on the south edge.
 
 The table gives the clock arrival at the clock pins inside the block, measured from the clock pin of the block, on the final database of route-05 with its extracted parasitics and the constraints' BUFx4 driver on the clock port. Each pin's arrival is taken midway between its early and its late arrival, so the 5% derates of the constraints cancel, and clock gates are not counted as sinks. ``scripts/report/clock_insertion.tcl`` makes the table one corner at a time, and the means agree with the clock arrivals of the sign-off report.
 
@@ -257,7 +257,7 @@ The cluster's tree must treat each clock pin of the block as a sink with the mea
 Resets
 ------
 
-Both resets may be asserted asynchronously and are released inside the block, two cycles of their own clock after the pin is released. In release 1.2 a pulse on either pin must last at least 1.3 ns, which Interface (Minimum reset pulse) derives from the reset synchronizers' minimum pulse width and the bound on the reset paths, and both clocks must run while it is asserted, with ``core_clk`` at least as fast as ``apb_clk``. Releases 1.0 and 1.1 need ``core_rst_n`` held for at least 15 ns (three ``apb_clk`` periods), because a shorter pulse that ends just after a start write can let the core take the start request that the APB side cancels, so that a frame runs while BUSY reads 0 (Design review, E7). Each reset pin is bounded to one ``core_clk`` period from the pin to its reset synchronizers and has no hold or removal check, so the cluster's reset tree needs no balance with either clock.
+Both resets may be asserted asynchronously and are released inside the block, two cycles of their own clock after the pin is released. In releases 1.2 and 1.3 a pulse on either pin must last at least 1.3 ns, which Interface (Minimum reset pulse) derives from the reset synchronizers' minimum pulse width and the bound on the reset paths, and both clocks must run while it is asserted, with an ``apb_clk`` period of at least four ``core_clk`` periods. Releases 1.0 and 1.1 need ``core_rst_n`` held for at least 15 ns (three ``apb_clk`` periods), because a shorter pulse that ends just after a start write can let the core take the start request that the APB side cancels, so that a frame runs while BUSY reads 0 (Design review, E7). Each reset pin is bounded to one ``core_clk`` period from the pin to its reset synchronizers and has no hold or removal check, so the cluster's reset tree needs no balance with either clock.
 
 A core reset alone aborts the running frame and empties the block's queues, and the APB registers keep their values. An APB reset alone returns the registers to their reset values, and the core finishes its running frame without reporting it. Interface (Resets) gives the outcome of each reset in every phase of the start and done handshakes. The four stream partners of one engine (feature and offset sources, the weight buffer and the partial-sum sink) must share ``core_rst_n`` with it, because the streams carry no frame markers. A core reset then restarts every stream at a frame boundary.
 
@@ -454,9 +454,91 @@ The token crosses from ``core_clk`` to ``apb_clk`` and the acknowledgement back 
 
 Every functional-mode sign-off slack of eco-start-02 lies within 0.1 ps of that of release 1.1, with +15.3 ps of setup at SS and +4.4 ps of hold at FF. The shift-mode setup slack is up to 2.0 ps smaller, because the three new ``apb_clk`` flip-flops load the leaf that launches the worst crossing path into the core. The paths through the new and changed registers have at least 314.6 ps of setup slack at SS and 17.2 ps of hold slack at FF. The views of the eco-start-02 database were built and read back, and both timing models agree with its flat netlist within 0.03 ps. Net names in the netlist and parasitics of release 1.2 carry no checkout path, so the views are the same from any checkout.
 
+Revision 1.3
+------------
+
+Release 1.3 implements revision 1.3 of Interface, in which the core copies the SIZE value of the start write from a register that an APB reset does not clear. It is release 1.2 with an ECO in the APB registers and the sequencer, so ports, pins, the outline, the macros, the power grid and the clock trees are those of release 1.0, and every cell of release 1.2 that the ECO keeps stays in its place. The figures below are from the ECO database of run eco-size-01.
+
+.. list-table:: Changes from release 1.2
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - Scan chain 15 (``apb_clk``)
+     - 58 flip-flops
+     - 78 flip-flops
+   * - Scan flip-flops in total
+     - 7,368
+     - 7,388
+   * - ``apb_clk`` register pins, mean arrival at SS and FF
+     - 66, 72.8 ps and 39.2 ps
+     - 86, 74.3 ps and 39.9 ps
+   * - ``core_clk`` register pins, mean arrival at SS and FF
+     - 400.8 ps and 216.8 ps
+     - 400.8 ps and 216.8 ps
+   * - Cell area
+     - 9,650.9 um2
+     - 9,669.4 um2
+   * - Shift-mode setup slack at SS
+     - +680.0 ps
+     - +591.1 ps
+
+The ECO adds the 20 scan flip-flops of ``u_apb_regs/frame_width_m1`` and ``u_apb_regs/frame_height_m1`` and 195 gates, and removes 59 gates. Chain 15 keeps an even length, so it still returns its pattern true. The new flip-flops take these positions in chain 15, counted from ``scan_in[15]``:
+
+.. list-table:: New flip-flops of release 1.3 in chain 15
+   :header-rows: 1
+
+   * - Position
+     - Flip-flop
+   * - 40
+     - ``u_apb_regs/frame_height_m1[0]$_DFFE_PP_``
+   * - 41
+     - ``u_apb_regs/frame_height_m1[1]$_DFFE_PP_``
+   * - 42
+     - ``u_apb_regs/frame_width_m1[7]$_DFFE_PP_``
+   * - 43
+     - ``u_apb_regs/frame_height_m1[3]$_DFFE_PP_``
+   * - 44
+     - ``u_apb_regs/frame_height_m1[6]$_DFFE_PP_``
+   * - 45
+     - ``u_apb_regs/frame_height_m1[4]$_DFFE_PP_``
+   * - 46
+     - ``u_apb_regs/frame_height_m1[5]$_DFFE_PP_``
+   * - 47
+     - ``u_apb_regs/frame_height_m1[7]$_DFFE_PP_``
+   * - 48
+     - ``u_apb_regs/frame_height_m1[2]$_DFFE_PP_``
+   * - 68
+     - ``u_apb_regs/frame_height_m1[10]$_DFFE_PP_``
+   * - 69
+     - ``u_apb_regs/frame_width_m1[0]$_DFFE_PP_``
+   * - 70
+     - ``u_apb_regs/frame_width_m1[2]$_DFFE_PP_``
+   * - 71
+     - ``u_apb_regs/frame_width_m1[5]$_DFFE_PP_``
+   * - 72
+     - ``u_apb_regs/frame_width_m1[1]$_DFFE_PP_``
+   * - 73
+     - ``u_apb_regs/frame_width_m1[4]$_DFFE_PP_``
+   * - 74
+     - ``u_apb_regs/frame_width_m1[3]$_DFFE_PP_``
+   * - 75
+     - ``u_apb_regs/frame_width_m1[6]$_DFFE_PP_``
+   * - 76
+     - ``u_apb_regs/frame_height_m1[11]$_DFFE_PP_``
+   * - 77
+     - ``u_apb_regs/frame_height_m1[8]$_DFFE_PP_``
+   * - 78
+     - ``u_apb_regs/frame_height_m1[9]$_DFFE_PP_``
+
+The sequencer's ``width_m1`` and ``height_m1`` registers keep their cells and places and now load from the new registers. Every functional-mode sign-off slack of eco-size-01 equals that of release 1.2, with +15.3 ps of setup at SS and +4.4 ps of hold at FF. The worst shift-mode setup path is now the ``apb_clk`` to ``core_clk`` crossing from ``u_apb_regs/frame_height_m1[9]`` into the sequencer, bounded by a data-path-only delay of one ``core_clk`` period. The paths through the new and changed registers have at least 375.5 ps of setup slack at SS and 37.2 ps of hold slack at FF.
+
 Sign-off
 --------
 
 The release database of release 1.0 is that of run route-05, one uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` of commit ``d4db21b`` from a clean checkout. It gives SIGNOFF PASS with the release bars in both modes at the three corners, with +15.3 ps of setup slack at the slow corner and +4.4 ps of hold slack at the fast corner. The project's own checks pass on it, and the views were built from it and read back without disagreement. Hold inside the block has 4.4 ps of margin at FF, which flat timing at the cluster level must confirm. The README lists the targets against the measured figures.
 
 The release database of release 1.2 is that of run eco-start-02, one uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` of commit ``97b8a66`` from a clean checkout, which rebuilt release 1.0, the timing ECO and both functional ECOs. It gives SIGNOFF PASS with the release bars in both modes at the three corners, with the setup and hold slack of release 1.0. The project's own checks pass on it, and its views were built and read back without disagreement. The cluster should take the views of release 1.2 and hold both reset pins for at least 1.3 ns.
+
+Release 1.3 has no release run yet. Its database from run eco-size-01, built in one build folder by the release 1.2 flow and the size ECO, gives SIGNOFF PASS with the release bars in both modes at the three corners, with the setup and hold slack of release 1.0, the project's own checks pass on it, and its views were built and read back without disagreement. Until one uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` of release 1.3 from a clean checkout passes, the signed-off views are those of release 1.2, and software on them must reset the core together with the APB side whenever a start may be pending (Interface, Revisions). With every release the ``apb_clk`` period must be at least four ``core_clk`` periods.

@@ -1,7 +1,7 @@
 Interface
 =========
 
-The engine takes a feature map, per-pixel sampling offsets and weights as three valid/ready streams, and returns the partial sums of a 3x3 deformable convolution as a fourth. It is configured and started over APB. The stream ports are timed by ``core_clk`` and the APB port by ``apb_clk``, which are asynchronous to each other. This document gives everything that is visible at the ports and registers in revision 1.2 (see Revisions), and is the reference for the testbench and the reference model.
+The engine takes a feature map, per-pixel sampling offsets and weights as three valid/ready streams, and returns the partial sums of a 3x3 deformable convolution as a fourth. It is configured and started over APB. The stream ports are timed by ``core_clk`` and the APB port by ``apb_clk``, which are asynchronous to each other. This document gives everything that is visible at the ports and registers in revision 1.3 (see Revisions), and is the reference for the testbench and the reference model.
 
 Ports
 -----
@@ -153,8 +153,8 @@ Values are signed two's complement unless stated.
      - W x H
      - one output pixel in raster order. Tap t = 3i + j (kernel row i and column j, 0 to 2) has dy in bits [16t+7:16t] and dx in bits [16t+15:16t+8], each INT8 with 4 fraction bits
    * - weight
-     - 32 x W x H
-     - 32 beats for every output pixel, in the pixel's order. Beat s = 8g + c (output group g from 0 to 3, input channel c from 0 to 7) holds, for column m, the nine taps of W[4g+m][c] in bits [72m+71:72m], tap t in bits [72m+8t+7:72m+8t], INT8. The same weights are sent again for every pixel
+     - 8 x ceil(16 / ``COLUMNS``) x W x H
+     - 8 x ceil(16 / ``COLUMNS``) beats for every output pixel, in the pixel's order. Beat s = 8g + c (output group g from 0 to ceil(16 / ``COLUMNS``) - 1, input channel c from 0 to 7) holds, for column m, the nine taps of W[``COLUMNS`` g + m][c] in bits [72m+71:72m], tap t in bits [72m+8t+7:72m+8t], INT8. A column past output channel 15 is ignored. Each pixel is computed with its own beats
    * - partial sum
      - 4 x W x H
      - four beats for every output pixel, in the pixel's order, beat k (0 to 3) holding output channels 4k to 4k+3. Lane n (0 to 3) in bits [32n+31:32n] is an INT32
@@ -191,7 +191,7 @@ taken modulo 2^32 as a signed INT32. With INT8 operands the sum never exceeds 22
 Throughput
 ~~~~~~~~~~
 
-Inside a row, with every stream ready and ``psum_ready`` high, the block produces one output pixel every 32 ``core_clk`` cycles. The first pixel of a row takes longer, because the window is cleared and preloaded with four columns.
+Inside a row, with every stream ready and ``psum_ready`` high, the block produces one output pixel every 8 x ceil(16 / ``COLUMNS``) ``core_clk`` cycles, 32 with four columns. The first pixel of a row takes longer, because the window is cleared and preloaded with four columns.
 
 Ordering between the feature and offset streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,12 +201,12 @@ The two west streams are consumed at different rates and must be driven independ
 - Output row y is started once feature row min(y + 3, H - 1) has been received completely. Offset beats of row y are not accepted before that.
 - Feature row r is accepted only once output row r - 5 has been completed by the window, that is once output row r - 4 has started. The feature stream can therefore lead the output by at most four rows plus the row being filled.
 
-A source that sends a whole frame of one stream before starting the other deadlocks as soon as W x H is larger than these bounds allow. The weight stream is consumed in step with the offsets, 32 beats for each output pixel, and the weight beats of a pixel are accepted only once that pixel's offset beat has been accepted. A weight source therefore never runs ahead of the offset source, and no weight beat of a frame is taken before the frame's offsets start. The partial-sum beats of a pixel leave in order, and back-pressure on ``psum_ready`` stops the weight and offset streams after a few pixels, never the feature stream beyond the bound above.
+A source that sends a whole frame of one stream before starting the other deadlocks as soon as W x H is larger than these bounds allow. The weight stream is consumed in step with the offsets, and the weight beats of a pixel are accepted only in a cycle after that pixel's offset beat has been accepted. A weight source therefore never runs ahead of the offset source, and no weight beat of a frame is taken before the frame's offsets start. The partial-sum beats of a pixel leave in order. Once ``psum_ready`` is held low, at most four more offset beats and 25 more weight beats are accepted with four columns, and the feature stream never beyond the bound above. With three columns the limit is 57 weight beats and with five 41, and with either a fifth offset beat is accepted when ``psum_ready`` falls before the frame's first offset beat.
 
 APB port
 --------
 
-The port follows APB (AMBA 3) with 32-bit data. Address bits [1:0] are ignored. Every transfer takes one wait state-free access phase: ``apb_pready`` is high in the cycle after the block first sees ``apb_psel`` high, which is the access phase of an ordinary transfer. A write takes effect, and ``apb_prdata`` and ``apb_pslverr`` are decided, at the rising edge at the end of the setup phase. While ``apb_rst_n`` is asserted, or during the two ``apb_clk`` cycles in which its release is synchronized, ``apb_pready`` stays low and the transfer is extended with wait states until the block leaves reset.
+The port follows APB (AMBA 3) with 32-bit data. Address bits [1:0] are ignored. Every transfer takes one wait state-free access phase: ``apb_pready`` is high in the cycle after the block first sees ``apb_psel`` high, which is the access phase of an ordinary transfer. A write takes effect, and ``apb_prdata`` and ``apb_pslverr`` are decided, at the rising edge at the end of the setup phase. While ``apb_rst_n`` is asserted, or during the two ``apb_clk`` cycles in which its release is synchronized, ``apb_pready`` stays low and the transfer is extended with wait states until the block leaves reset. A transfer in progress when ``apb_rst_n`` is asserted is decided again, against the reset registers, when the block leaves reset.
 
 Registers
 ~~~~~~~~~
@@ -233,7 +233,7 @@ Registers
      - SIZE
      - RW
      - 0
-     - bits [7:0] WIDTH_M1 (W - 1), bits [27:16] HEIGHT_M1 (H - 1). Other bits read 0
+     - bits [7:0] WIDTH_M1 (W - 1), bits [27:16] HEIGHT_M1 (H - 1)
    * - 0x00C
      - IRQ_STATUS
      - RW1C
@@ -245,6 +245,8 @@ Registers
      - 0
      - bit 0 DONE_EN, bit 1 ABORT_EN
 
+Bits without a field read 0, and writes to them are ignored.
+
 ``apb_irq`` is high while IRQ_STATUS.DONE and IRQ_ENABLE.DONE_EN are both set, or IRQ_STATUS.ABORT and IRQ_ENABLE.ABORT_EN are both set. It follows a change of these bits one ``apb_clk`` cycle later. When a status bit is set in the same cycle as a write of 1 to it, the bit is set and the write has no effect on it. Writes to STATUS and to the read-only bits of the other registers are ignored without an error. A read or write of any other address returns 0 with ``apb_pslverr`` high and changes nothing.
 
 A write to CTRL or SIZE while STATUS.BUSY is 1 is refused: ``apb_pslverr`` is high and nothing changes, including a CTRL write with START at 0. IRQ_STATUS and IRQ_ENABLE can be written at any time.
@@ -252,20 +254,20 @@ A write to CTRL or SIZE while STATUS.BUSY is 1 is refused: ``apb_pslverr`` is hi
 Frames
 ------
 
-Software writes SIZE, then CTRL with START set. In the same write BUSY becomes 1, so a STATUS read in the next transfer returns BUSY = 1. The request crosses to ``core_clk`` as a four-phase handshake. When the core takes it, it copies SIZE into its own registers and starts the frame. A later SIZE write cannot reach a running frame because it is refused while BUSY is 1.
+Software writes SIZE, then CTRL with START set. In the same write BUSY becomes 1, so a STATUS read in the next transfer returns BUSY = 1. The request crosses to ``core_clk`` as a four-phase handshake. When the core takes it, it copies into its own registers the value that SIZE held at the start write, and starts the frame. The APB side keeps that value for the core until the next start write, and an APB reset does not clear it. A later SIZE write cannot reach a running frame because it is refused while BUSY is 1.
 
-A frame ends in the ``core_clk`` cycle in which its last partial-sum beat is transferred (``psum_valid`` and ``psum_ready`` both high). Frame done crosses back to ``apb_clk`` as a second four-phase handshake. When the APB side sees it, BUSY is cleared and IRQ_STATUS.DONE is set in the same cycle. A new start may be written as soon as BUSY reads 0. From the start write to the first ready on the streams takes up to about six ``core_clk`` cycles plus two ``apb_clk`` cycles, and from the last partial-sum beat to BUSY = 0 up to about four ``apb_clk`` cycles.
+A frame ends in the ``core_clk`` cycle in which its last partial-sum beat is transferred (``psum_valid`` and ``psum_ready`` both high). Frame done crosses back to ``apb_clk`` as a second four-phase handshake. When the APB side sees it, BUSY is cleared and IRQ_STATUS.DONE is set in the same cycle. A new start may be written as soon as BUSY reads 0. From the ``apb_clk`` edge that decides the start write to the first ready on the streams takes at most one ``apb_clk`` cycle plus five ``core_clk`` cycles, and from the ``core_clk`` edge of the last partial-sum beat to the edge after which BUSY reads 0 at most one ``core_clk`` cycle plus four ``apb_clk`` cycles. These bounds, and those under Resets, count one extra cycle for every synchronizer that may resolve one edge late. The layout may add one cycle of the receiving clock to each, because it bounds every path into a synchronizer only to one ``core_clk`` period.
 
 Every stream carries exactly the beats of one frame between the start and the end of that frame. The streams carry no frame marker, so a source must not send beats of a frame that has not been started.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously to its own clock, two cycles after the pin is released. A pulse on either reset pin must last at least 1.3 ns (see `Minimum reset pulse`_), both clocks must run while it is asserted, and ``core_clk`` must be at least as fast as ``apb_clk``. The core sees an APB reset through a synchronizer on ``core_clk``.
+Each reset is asserted asynchronously and released synchronously to its own clock, two cycles after the pin is released. A pulse on either reset pin must last at least 1.3 ns (see `Minimum reset pulse`_), both clocks must run while it is asserted, and the ``apb_clk`` period must be at least four ``core_clk`` periods. The core sees an APB reset through a synchronizer on ``core_clk``.
 
-The APB side learns of a core reset from the core itself. The core keeps a reset token, which a core reset sets to differ from the acknowledgement that the APB side returns, and the token and the acknowledgement each cross through a synchronizer. The APB side sees the core reset in the first ``apb_clk`` cycle in which the synchronized token differs from its acknowledgement. It acknowledges the reset by copying the token, at the earliest one cycle later and not before a synchronizer of its own on ``core_rst_n`` shows the pin released. The core takes no start request after a reset until the acknowledgement has reached it, so a request that the APB side cancels for a core reset is never taken. STATUS.CORE_RESET reads 1 from the cycle in which the APB side sees the core reset until the acknowledgement, which is about three ``apb_clk`` cycles after ``core_rst_n`` is asserted to about five after it is released.
+The APB side learns of a core reset from the core itself. The core keeps a reset token, which a core reset sets to differ from the acknowledgement that the APB side returns, and the token and the acknowledgement each cross through a synchronizer. The APB side sees the core reset in the first ``apb_clk`` cycle in which the synchronized token differs from its acknowledgement. It acknowledges the reset by copying the token, at the earliest one cycle later and not before a synchronizer of its own on ``core_rst_n`` shows the pin released. The core takes no start request after a reset until the acknowledgement has reached it, so a request that the APB side cancels for a core reset is never taken. STATUS.CORE_RESET reads 1 from the cycle in which the APB side sees the core reset, after the second, third or fourth ``apb_clk`` edge after ``core_rst_n`` falls, until the acknowledgement, at the fifth or sixth ``apb_clk`` edge after it rises.
 
-A second core reset that begins shortly before the APB side acknowledges the first, and ends before that acknowledgement reaches the core, leaves the token as the first reset set it. The two are then seen as one reset: STATUS.CORE_RESET does not read 1 again, and a start held from the first reset runs. The core was waiting for the acknowledgement during the second reset, so it held no request and no frame that the second reset could lose.
+A second core reset that begins less than two ``apb_clk`` cycles before the edge at which the APB side acknowledges the first does not hold that acknowledgement off, and one that begins more than three cycles before it always does. If the second reset does not hold it off and its pin is released at least one ``core_clk`` cycle before that edge, it ends before the acknowledgement reaches the core and leaves the token as the first reset set it. The two are then seen as one reset: STATUS.CORE_RESET does not read 1 again, and a start held from the first reset runs. If its pin is released two or more ``core_clk`` cycles after that edge, the core loads the token again, and the APB side sees the second reset and acknowledges it as well. Between these points either can happen. The core was waiting for the acknowledgement during the second reset, so it held no request and no frame that the second reset could lose.
 
 Every start written while BUSY is 0 ends in exactly one of two ways, for every reset pulse of at least the minimum width and at any phase against the write and both clocks. Either the frame runs and DONE is set, or ABORT is set. When ABORT is set for a request that the core had not taken, no stream ready rises for it and no partial sum leaves for it. BUSY reads 1 from the write until DONE or ABORT is set, and never reads 0 while a frame runs. An APB reset ends a start differently (see `APB reset alone`_).
 
@@ -289,7 +291,7 @@ Asserting ``apb_rst_n`` forces ``apb_pready`` and ``apb_irq`` low at once and re
 
 If the core is still in reset when the APB reset ends, the APB side sees the core reset again with BUSY at 0, so ABORT is not set. A start written after the APB reset is accepted (BUSY becomes 1). If the core is still finishing the earlier frame, the new request waits until that frame has ended, and then runs and reports its done normally. BUSY and the interrupt therefore always refer to the frame started after the reset.
 
-A start request raised in the few ``core_clk`` cycles before the APB reset is seen by the core may or may not be taken. If it is taken, that frame runs like the frame above, without a done. Software that resets the APB side must therefore be prepared either to run that frame's streams or to reset the core as well.
+A start request raised in the few ``core_clk`` cycles before the APB reset is seen by the core may or may not be taken. If it is taken, that frame runs like the frame above, without a done, and with the SIZE written before its start. Software that resets the APB side must therefore be prepared either to run that frame's streams or to reset the core as well.
 
 An APB transfer started in the first cycle after ``apb_rst_n`` is released is completed with wait states once the release has been synchronized.
 
@@ -319,7 +321,7 @@ Outcome in each handshake phase
    * - Start written, not yet taken by the core
      - request cancelled, BUSY cleared, DONE not set
      - set
-     - request dropped with the registers. If the core took it in the last cycles before it saw the reset, that frame runs without a done
+     - request dropped with the registers. If the core took it in the last cycles before it saw the reset, that frame runs with its own SIZE and without a done
    * - Start written, core reset pulse ended before the request reaches the core
      - request cancelled when the APB side sees the reset. The core waits for the acknowledgement and never takes it. BUSY cleared, DONE not set
      - set
@@ -359,8 +361,12 @@ Revisions
    * - 1.1
      - IRQ_STATUS.ABORT, IRQ_ENABLE.ABORT_EN and the abort term of ``apb_irq``. No port, clock, mode or other register changes
    * - 1.2
-     - The core reports each reset to the APB side with a token and takes no start request until the APB side has acknowledged it. STATUS.CORE_RESET reads 1 until the acknowledgement, and for two cycles after an APB reset alone when the token is 1. Reset pulses of at least 1.3 ns on both pins, and ``core_clk`` at least as fast as ``apb_clk``. No port, clock, mode or register field changes
+     - The core reports each reset to the APB side with a token and takes no start request until the APB side has acknowledged it. STATUS.CORE_RESET reads 1 until the acknowledgement, and for two cycles after an APB reset alone when the token is 1. Reset pulses of at least 1.3 ns on both pins, and an ``apb_clk`` period of at least four ``core_clk`` periods. No port, clock, mode or register field changes
+   * - 1.3
+     - The core copies the SIZE value of the start write from a register that an APB reset does not clear, so a request that it takes as an APB reset begins runs the frame written with it. No port, clock, mode or register field changes
 
 In revision 1.0 a core reset that cancels a requested or running frame clears BUSY and raises no interrupt, so software that waits for DONE after a start waits for ever if the core is reset in between. Bits 1 of IRQ_STATUS and IRQ_ENABLE read 0 in revision 1.0 and writes to them are ignored. Software written for revision 1.0 that writes 0 to bit 1 of IRQ_ENABLE sees no change in ``apb_irq``. A driver that writes ones to the unused bits of IRQ_ENABLE sets ABORT_EN in revision 1.1, and its interrupt stays high after an abort until it clears IRQ_STATUS.ABORT, so such a driver must be updated.
 
 In revisions 1.0 and 1.1 the APB side learns of a core reset only through its own synchronizer on ``core_rst_n``, and STATUS.CORE_RESET follows that synchronizer. A start written while BUSY is 0, followed by a core reset pulse that ends at least one ``core_clk`` cycle before the ``apb_clk`` edge after the write, lets the core leave reset before the request reaches it. The core then takes the request as a new one and runs the frame, while the APB side sees the reset, cancels the request and clears BUSY. STATUS reads 0 while the frame runs, and in revision 1.1 IRQ_STATUS.ABORT is set for a frame that then runs to its end without DONE. Integration therefore asks for ``core_rst_n`` pulses of at least 15 ns with those revisions. Every other row of the table above has the same outcome in revisions 1.1 and 1.2, and in revision 1.0 only without ABORT.
+
+In revisions 1.0 to 1.2 the core copies the SIZE register itself. An APB reset clears it at the first ``apb_clk`` edge, while the core can still take a pending request at the first two ``core_clk`` edges after ``apb_rst_n`` falls. Such a request then runs as a 1 x 1 frame, and the streams of the frame that software wrote are taken by it and by the frames after it until a core reset. Software for those revisions should therefore reset the core together with the APB side whenever a start may be pending.

@@ -180,7 +180,7 @@ Clocks and resets
 
 ``core_clk`` and ``apb_clk`` enter on the south edge and each has one tree. Clock gating is written in the RTL through ``dce_clock_gate``, whose test enable is ``scan_en``. Every data register group has its own gate: the window (advance or clear), the neighbour, lerp and sample registers (stage valid), the sample queue and skid entries (write), the operand, product and accumulator registers (stage valid), and the offset and partial-sum registers. Enables come from flip-flops. Only valid bits, counters, credits, state machines and synchronizers run ungated. Gates are placed at the head of their branches, and at idle the tree toggles only up to the gates. The SRAM clock pins hang on the register tree behind their own gate rather than on a separate tree. The tree builder balances each gated branch on its own, so after the tree is built every branch is aimed at the register mean at the slow corner, shifted by half the difference between the worst setup slack of the paths that it launches and of those that it captures. The shift is at most 15 ps, and it goes only as far as the hold slack of the paths that it shortens allows. Branches with port registers keep the mean, because the port budgets count from it. A branch more than 15 ps from its aim (7.5 ps where slack sets the aim) is corrected: a late gate moves up its own path towards the root, and an early gate gets buffers ahead of its clock pin while each brings it closer. Leaf buffers that stand more than 10 um from the middle of their registers are moved there, because the leaf wires on the lower layers are resistive and the clock-pin slew limit at the typical corner is 60 ps.
 
-Configuration and control live on ``apb_clk``. A start and a frame done each cross as a four-phase request and acknowledge handshake through ``dce_sync``, not as a toggle or an edge. The core copies SIZE into its own registers when it takes the start request, and SIZE cannot change while BUSY is 1, so that copy is qualified by the handshake. A frame is done in the cycle in which its last partial-sum beat is transferred. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period, with ``set_false_path -hold``.
+Configuration and control live on ``apb_clk``. A start and a frame done each cross as a four-phase request and acknowledge handshake through ``dce_sync``, not as a toggle or an edge. The core copies SIZE into its own registers when it takes the start request. It copies it from a register that only a start write loads and that an APB reset leaves alone, because the core can still take a request in the first ``core_clk`` cycles of an APB reset. BUSY refuses the next start write until the frame's done, and after an APB reset that write comes two ``apb_clk`` cycles after the pin rises at the earliest, after the core has stopped taking the old request (see Revision 1.2 for the bound between the clocks), so that copy is qualified by the handshake. A frame is done in the cycle in which its last partial-sum beat is transferred. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period, with ``set_false_path -hold``.
 
 Each reset is asserted asynchronously and released through ``dce_reset_sync``. Its flip-flops are the only ones with an asynchronous clear (DFFASRHQNx1, which has no scan version). All other control state is reset synchronously from the synchronizer output, which lets every other flip-flop become a scan flip-flop. Datapath registers have no reset. The stream ready and valid outputs, ``apb_pready`` and ``apb_irq`` are gated by the synchronizer output, which falls as soon as the pin is asserted.
 
@@ -459,7 +459,7 @@ The sequencer keeps a register ``reset_token``. While the core is in reset it lo
 
 The request cannot be taken across a reset because the APB side acknowledges a reset only after the cycle in which it cancelled every request in flight (``core_down_seen``), and the core arms only once the acknowledgement has reached it and the request has been seen low after it. A token left over from an earlier, unfinished exchange is harmless. If the core leaves a second reset before the acknowledgement of the first reaches it, its token keeps the value of the first reset and the acknowledgement of the first ends its wait. The core was waiting the whole time, so it held no request and no frame when the second reset came, and the APB side raises no request until after that acknowledgement.
 
-Two bounds on the clocks follow, both met when ``core_clk`` is at least as fast as ``apb_clk``. The APB side raises a request no earlier than two ``apb_clk`` cycles after the acknowledgement. The core decides ``armed`` from the request as its first synchronizer stage sampled it two edges earlier, so it sees the request low after the acknowledgement if the first stage of the acknowledgement is loaded before the first stage of the request can sample it high: one ``core_clk`` period plus setup must be less than two ``apb_clk`` periods (about 1 ns against 10 ns here). The acknowledgement also waits for the pin synchronizer, which releases four ``apb_clk`` edges after ``core_rst_n`` rises, while the core leaves reset after two ``core_clk`` edges, so the token does not change after the APB side has copied it.
+Three bounds on the clocks follow, all met when the ``apb_clk`` period is at least four ``core_clk`` periods. The APB side raises a request no earlier than two ``apb_clk`` cycles after the acknowledgement. The core decides ``armed`` from the request as its first synchronizer stage sampled it two edges earlier, so it sees the request low after the acknowledgement if the first stage of the acknowledgement is loaded before the first stage of the request can sample it high: one ``core_clk`` period plus setup must be less than two ``apb_clk`` periods (about 1 ns against 10 ns here). The acknowledgement also waits for the pin synchronizer, which releases four ``apb_clk`` edges after ``core_rst_n`` rises, while the core leaves reset after two ``core_clk`` edges, so the token does not change after the APB side has copied it. Third, a frame that ends in the first ``core_clk`` cycles of an APB reset raises ``done_req``, and the core withdraws it when ``apb_down`` rises, within four ``core_clk`` edges of the pin falling. The APB side arms ``done_armed`` on its first sample of the request low after the reset and samples the request again no earlier than one ``apb_clk`` period after the pin rises, so the withdrawn request is never taken when that period is at least four ``core_clk`` periods, whatever the pulse width.
 
 An APB reset clears the acknowledgement, a constant, and a core reset during an APB reset sets the token to 0, so neither register's reset value depends on the other's and both are known after any reset. The price is that an APB reset alone, with the token at 1, is seen as a core reset for two cycles with BUSY at 0, which Interface states.
 
@@ -473,3 +473,26 @@ The ECO works on the final database of the abort ECO, by the method of revision 
 * New ``core_clk`` flip-flops are scan flip-flops placed beside the sequencer's handshake registers. Each takes its clock from the leaf of the same branch as the handshake registers nearest to it and joins the chain that passes beside it, after its nearest member on that branch. New ``apb_clk`` flip-flops join chain 15 as in release 1.1.
 * Net names that carry the checkout path, which Yosys writes into the names of function results in the MAC columns, are renamed to the path inside the project, so the views of release 1.2 are the same from any checkout.
 * Only nets whose pins changed are routed again, then fill, the flow's final report and GDS, as a stage of its own with a saved database. The sign-off configuration ``signoff/dce_start.toml`` starts ``[frozen]`` from the release 1.1 database.
+
+Revision 1.3
+------------
+
+Revision 1.3 of Interface makes a start request that the core takes across an APB reset run the frame that was written with it (review finding G1). In releases 1.0 to 1.2 the sequencer copies ``width_m1`` and ``height_m1`` straight from the SIZE register when it takes the request. An APB reset clears SIZE at the first ``apb_clk`` edge after the pin falls, but it stops the core from taking a request only through ``apb_down``, from the third ``core_clk`` edge after the pin falls. A request taken at the first or second edge therefore copies the reset value, or a mix of old and new bits when the ``apb_clk`` edge falls in the setup window of the take. Release 1.2 is frozen, so the change is a functional ECO on its final database, with the RTL and testbench changes as a patch in ``eco/size/`` applied after ``eco/abort/`` and ``eco/start/``.
+
+Frame size copy
+~~~~~~~~~~~~~~~
+
+The APB registers keep a second copy of SIZE, ``frame_width_m1`` and ``frame_height_m1``, which is loaded from SIZE by a start write decided out of reset and has no reset, and the sequencer copies from it. SIZE itself keeps its reset and still reads 0 after an APB reset. The copy changes only at a start write. BUSY refuses a start write until the frame's done, or until a core reset after which the core takes no request before the APB side has acknowledged it. After an APB reset, the first start write is decided two ``apb_clk`` edges after the pin rises at the earliest, while the core stops taking the old request at the fourth ``core_clk`` edge after the pin falls at the latest. With an ``apb_clk`` period of at least four ``core_clk`` periods (Revision 1.2) the copy is therefore static whenever the core may take a request, which is the ``qualified`` crossing that ``signoff/dce_size.toml`` declares.
+
+A transfer held in wait states through an APB reset keeps ``apb_psel`` high, so the write decode sees a start write in every reset cycle. The copy is loaded only out of reset, so such a transfer never loads it with the reset value of SIZE. Within the bound between the clocks this changes no outcome, because the core has stopped taking the old request before the second ``apb_clk`` edge of the reset, and the first still loads the old SIZE, but it keeps the copy free of the reset value at any clock ratio.
+
+
+Revision 1.3 ECO
+~~~~~~~~~~~~~~~~
+
+The ECO works on the final database of the start ECO, with the scripts of revision 1.2 and two additions:
+
+* Only ``dce_apb_regs`` and the top change, so the comparison over the flattened top also takes in the registers of every other unit whose next state reads a register that the patch adds. That brings in the sequencer, whose 20 frame size registers are found changed: they now load from the new copy.
+* A unit that only gains registers, here the APB registers, has no changed register to place its new cells by. Its new cells are placed at the registers of the same unit that their cones read, the SIZE registers among them, and its new flip-flops take their clock and chain from those registers' branch, so they join chain 15 on the ``apb_clk`` leaves beside SIZE.
+
+The sign-off configuration ``signoff/dce_size.toml`` starts ``[frozen]`` from the release 1.2 database.
