@@ -174,6 +174,16 @@ Every run uses ``core_clk`` at 943 ps. Setup figures are at the slow corner (SS,
      - 0 (router), 0 (sign-off deck beyond stock markers)
      - 9,651 (73,879 cells)
 
+   * - eco-size-01
+     - ``0b5b74b`` (releases 1.0 to 1.2, new build folder), then ``5521b5d`` (release 1.3, development build)
+     - size ECO, its fill, report and GDS, ``signoff/dce_size.toml`` with ``--record`` and then with ``--release``, own checks, views
+     - +15.3 (sign-off, SS)
+     - 0
+     - +4.4 (sign-off, FF)
+     - not run (incremental global route of 302 nets)
+     - 0 (router), 0 (sign-off deck beyond stock markers)
+     - 9,669 (74,035 cells)
+
 Records
 -------
 
@@ -201,3 +211,4 @@ Records
    eco_abort_02
    eco_start_01
    eco_start_02
+   eco_size_01
