@@ -130,6 +130,16 @@ Every failing point is one whose ``apb_clk`` edge falls before the ``core_clk`` 
 
 Mutants: the default draw caught 30 of 30 and 20 of 20, and ``--seed 2`` 29 of 30 and 20 of 20, its survivor the read-network shift-index bit of earlier releases. Neither draw changed the new lines. Four mutants of them were written by hand. Giving the copy a reset, the fault itself, fails at the same 22 points. Loading it without the ``rst_n`` qualifier, in every cycle out of reset, or on any accepted write survives, and none of them can change a port within the specified bound between the clocks (Plan, Revision 1.3).
 
+Release 1.2 on this build
+-------------------------
+
+``make signoff-1.2`` of ``5521b5d``, whose ``signoff/dce_start.toml`` now holds the SIZE crossing that left the common file, ran on the release 1.2 database of this build and exited with status 0 after 46 min: SIGNOFF PASS dce_start with 30 checks, ``record`` comparing 16 figures with the rows of eco-start-01, the own checks passing and the views of release 1.2 read back (``views-check: PASS``). That database has 73,879 cells, 9,650.9 um2, 396,216 um of wire and 731,207 vias, the figures of eco-start-02.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``5521b5d`` with an empty home folder passed in 14 min, beside the sign-off of this build.
+
 Not run
 -------
 

@@ -40,7 +40,7 @@ Release 1.2 implements revision 1.2 of Interface, which closes review finding E7
 
 Release 1.2 is commit `97b8a66` and its run eco-start-02. A clean checkout of that commit with an empty build folder and an empty home folder ran `make signoff SIGNOFF_FLAGS=--release` once, without interruption, in 2 h 2 min: the release 1.0 flow to GDS, the timing ECO, the abort ECO and the start ECO, each with its fill, report and GDS, the sign-off, the project's own checks, the views and their read-back, and the make exited with status 0. On the start database `signoff run signoff/dce_start.toml --release` gives **SIGNOFF PASS** at level `dce` in both modes at the slow, typical and fast corners (30 checks passed, `lock`, `frozen`, `goals`, `crossings` and `gatesim` among them), and no item is pending. The project's own checks pass on it: the four-state simulation, the scan shift through all 16 chains (chain 6 has 490 flip-flops and chain 15 has 58), the SLVT share, the floorplan and scan targets, and idle power on extracted parasitics in both idle cases at SS and TT. `make views` built the hand-off views of that database, and `make views-check` read them back without disagreement. No view carries the checkout path, and two checkouts built the same DEF.
 
-**Release 1.2 is signed off.** The bench test `reset_sweep` fails on release 1.1 in 91 of 411 cases, all in the E7 window, and passes on release 1.2 (record eco-start-01). Worst setup slack at SS and hold slack at FF are those of release 1.1, +15.3 ps and +4.4 ps. `make signoff-1.2` of the release 1.3 commit builds and signs off release 1.2 with its views under `build/views-1.2/`. Its figures are in `runs/eco_start_02.rst`.
+**Release 1.2 is signed off.** The bench test `reset_sweep` fails on release 1.1 in 91 of 411 cases, all in the E7 window, and passes on release 1.2 (record eco-start-01). Worst setup slack at SS and hold slack at FF are those of release 1.1, +15.3 ps and +4.4 ps. `make signoff-1.2` of the release 1.3 commit, on the release 1.2 database of the eco-size-01 build, exited with status 0 in 46 min: SIGNOFF PASS from `signoff/dce_start.toml` (30 passed, `record` among them), the own checks passing and the views under `build/views-1.2/` read back. That database has the cell area, wire length and via count of eco-start-02 (record eco-size-01). Its figures are in `runs/eco_start_02.rst`.
 
 ## Release 1.1
 
