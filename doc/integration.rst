@@ -457,7 +457,7 @@ Every functional-mode sign-off slack of eco-start-02 lies within 0.1 ps of that 
 Revision 1.3
 ------------
 
-Release 1.3 implements revision 1.3 of Interface, in which the core copies the SIZE value of the start write from a register that an APB reset does not clear. It is release 1.2 with an ECO in the APB registers and the sequencer, so ports, pins, the outline, the macros, the power grid and the clock trees are those of release 1.0, and every cell of release 1.2 that the ECO keeps stays in its place. The figures below are from the ECO database of run eco-size-01.
+Release 1.3 implements revision 1.3 of Interface, in which the core copies the SIZE value of the start write from a register that an APB reset does not clear. It is release 1.2 with an ECO in the APB registers and the sequencer, so ports, pins, the outline, the macros, the power grid and the clock trees are those of release 1.0, and every cell of release 1.2 that the ECO keeps stays in its place. The figures below are from the ECO database of run eco-size-01. The release run of release 1.3, eco-size-02 (commit ``559ecd7``), rebuilt that database from a clean checkout with byte-identical DEF and the same sign-off figures.
 
 .. list-table:: Changes from release 1.2
    :header-rows: 1
@@ -539,6 +539,6 @@ Sign-off
 
 The release database of release 1.0 is that of run route-05, one uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` of commit ``d4db21b`` from a clean checkout. It gives SIGNOFF PASS with the release bars in both modes at the three corners, with +15.3 ps of setup slack at the slow corner and +4.4 ps of hold slack at the fast corner. The project's own checks pass on it, and the views were built from it and read back without disagreement. Hold inside the block has 4.4 ps of margin at FF, which flat timing at the cluster level must confirm. The README lists the targets against the measured figures.
 
-The release database of release 1.2 is that of run eco-start-02, one uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` of commit ``97b8a66`` from a clean checkout, which rebuilt release 1.0, the timing ECO and both functional ECOs. It gives SIGNOFF PASS with the release bars in both modes at the three corners, with the setup and hold slack of release 1.0. The project's own checks pass on it, and its views were built and read back without disagreement. The cluster should take the views of release 1.2 and hold both reset pins for at least 1.3 ns.
+The release database of release 1.2 is that of run eco-start-02, one uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` of commit ``97b8a66`` from a clean checkout, which rebuilt release 1.0, the timing ECO and both functional ECOs. It gives SIGNOFF PASS with the release bars in both modes at the three corners, with the setup and hold slack of release 1.0. The project's own checks pass on it, and its views were built and read back without disagreement. A cluster on release 1.2 holds both reset pins for at least 1.3 ns, and its software must reset the core together with the APB side whenever a start may be pending (Interface, Revisions).
 
-Release 1.3 has no release run yet. Its database from run eco-size-01, built in one build folder by the release 1.2 flow and the size ECO, gives SIGNOFF PASS with the release bars in both modes at the three corners, with the setup and hold slack of release 1.0, the project's own checks pass on it, and its views were built and read back without disagreement. Until one uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` of release 1.3 from a clean checkout passes, the signed-off views are those of release 1.2, and software on them must reset the core together with the APB side whenever a start may be pending (Interface, Revisions). With every release the ``apb_clk`` period must be at least four ``core_clk`` periods.
+The release database of release 1.3 is that of run eco-size-02, one uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` of commit ``559ecd7`` from a clean checkout, which rebuilt release 1.0, the timing ECO and the three functional ECOs. It gives SIGNOFF PASS with the release bars in both modes at the three corners, with the setup and hold slack of release 1.0. The project's own checks pass on it, and its views were built and read back without disagreement. The cluster should take the views of release 1.3, hold both reset pins for at least 1.3 ns, and run ``apb_clk`` with a period of at least four ``core_clk`` periods.

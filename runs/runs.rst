@@ -184,6 +184,16 @@ Every run uses ``core_clk`` at 943 ps. Setup figures are at the slow corner (SS,
      - 0 (router), 0 (sign-off deck beyond stock markers)
      - 9,669 (74,035 cells)
 
+   * - eco-size-02
+     - ``559ecd7``, clean checkout (release 1.3)
+     - release run: release 1.0 flow, timing ECO, abort, start and size ECOs, full sign-off of ``signoff/dce_size.toml --release``, own checks, views
+     - +15.3 (sign-off, SS)
+     - 0
+     - +4.4 (sign-off, FF)
+     - 0 (global route of release 1.0); not run for the 302 nets of the size ECO
+     - 0 (router), 0 (sign-off deck beyond stock markers)
+     - 9,669 (74,035 cells)
+
 Records
 -------
 
@@ -212,3 +222,4 @@ Records
    eco_start_01
    eco_start_02
    eco_size_01
+   eco_size_02

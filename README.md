@@ -8,31 +8,31 @@
 
 Release 1.3 implements revision 1.3 of Interface, which closes review finding G1: a start request held behind a frame that an APB reset had left without a done could be taken by the core in the first `core_clk` cycles of a second APB reset, after SIZE had already been cleared, so that a 1 x 1 frame ran that software never wrote. The core now copies SIZE from a register of the APB side that only a start write loads and that no reset clears (Plan, Revision 1.3). The RTL and testbench changes are the patch `eco/size/size.patch`, applied after `eco/abort/abort.patch` and `eco/start/start.patch` to a copy of the frozen sources, and the ECO on the release 1.2 database adds 20 scan flip-flops and 195 gates beside the APB registers and the sequencer, removes 59 gates and moves no cell. Its configuration is `signoff/dce_size.toml`, under the same limits, with a `[frozen]` table and goals on the cells and nets that the ECO may touch. Interface now also requires an `apb_clk` period of at least four `core_clk` periods (finding G2), which the rated clocks meet with 5.3.
 
-The release 1.3 database is that of run eco-size-01, built in this project's build folder from an empty start: `make start` of commit `0b5b74b` rebuilt releases 1.0 to 1.2, and `make size`, with the files of the release 1.3 commit `5521b5d`, ran the ECO on them. `cones.py` and `eco_function.tcl` gained two additions for this ECO, which leave the abort and start ECOs as they were (their cone files came out byte-identical), so their stage stamps were renewed by hand instead of running them again. On that database `make signoff SIGNOFF_FLAGS=--release` exited with status 0 after 53 min: `signoff run signoff/dce_size.toml --release` gives **SIGNOFF PASS** at level `dce` in both modes at the slow, typical and fast corners (30 checks passed, `lock`, `frozen`, `goals`, `crossings`, `gatesim` and `record` among them), the project's own checks pass on it (four-state simulation, scan shift through all 16 chains with chain 15 at 78 flip-flops, SLVT share, floorplan and scan targets, idle power in both idle cases at SS and TT), and `make views` built the hand-off views, which `make views-check` read back without disagreement.
+Release 1.3 is commit `559ecd7` and its run eco-size-02. The commits after `5521b5d`, which holds the RTL, testbench, scripts and configuration of release 1.3, change documents and run records only. A clean checkout of `559ecd7` with an empty build folder and an empty home folder ran `make signoff SIGNOFF_FLAGS=--release` once, without interruption, in 2 h 56 min: the release 1.0 flow to GDS, the timing ECO, the abort, start and size ECOs, each with its fill, report and GDS, the sign-off, the project's own checks, the views and their read-back, and the make exited with status 0. On the size database `signoff run signoff/dce_size.toml --release` gives **SIGNOFF PASS** at level `dce` in both modes at the slow, typical and fast corners (30 checks passed, `lock`, `frozen`, `goals`, `crossings`, `gatesim` and `record` among them), and no item is pending. The project's own checks pass on it: the four-state simulation, the scan shift through all 16 chains (chain 6 has 490 flip-flops and chain 15 has 78), the SLVT share, the floorplan and scan targets, and idle power on extracted parasitics in both idle cases at SS and TT. `make views` built the hand-off views of that database, and `make views-check` read them back without disagreement. No view carries the checkout path.
 
-**Release 1.3 is not signed off.** The project signs a release off only on one uninterrupted `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which for release 1.3 takes about three and a half hours (in eco-size-01, 2 h 9 min for releases 1.0 to 1.2, 20 min for the ECO and 53 min for the sign-off, checks and views) and has not been run. Until it has, release 1.2 is the signed-off release, and software for it must reset the core together with the APB side whenever a start may be pending (Interface, Revisions). The bench sweep `apb_reset_size` fails on release 1.2 at 22 of its 40 points and passes on release 1.3 (record eco-size-01). The figures below are from eco-size-01.
+**Release 1.3 is signed off.** The release run built the same size database as the development build eco-size-01, whose DEF is byte-identical, and every sign-off figure but the RTL simulation time equals that of eco-size-01, whose `--record` run wrote the `dce_size` rows of `runs/signoff.csv`. The bench sweep `apb_reset_size` fails on release 1.2 at 22 of its 40 points and passes on release 1.3 (record eco-size-01).
 
-## Targets (release 1.3, eco-size-01)
+## Targets (release 1.3, eco-size-02)
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at 943 ps, SS, 5% OCV, 28 ps uncertainty | slack >= 0 | +15.3 ps (func), +591.1 ps (shift) | eco-size-01 |
-| Hold, 8 ps uncertainty, at FF and SS | slack >= 0 | +4.4 ps at FF, +18.6 ps at SS | eco-size-01 |
-| Port budgets (feature 425, offsets 380, weights 470, outputs 425 ps, APB 2.5 ns) | met in both modes | met, port register skew 37.6 ps (sign-off limit 47.2 ps) | eco-size-01 |
-| Throughput | at most 32 cycles per pixel | 32 | eco-size-01, bench workload |
-| SLVT share | at most 32% of cells | 1.17% | eco-size-01, `scripts/checks/vt_share.tcl` |
-| Standard-cell idle power, clock running, no valid input | at most 15% of the workload's, SS and TT | 7.52% (`idle`) and 8.17% (`idle_started`) at SS, 5.07% and 5.73% at TT, on extracted parasitics | eco-size-01, `scripts/power/idle_power.sh` |
-| Static IR drop, 3 mW per accessed line-buffer macro (an estimate) | within 3% per rail | 1.17% (8.2 mV) | eco-size-01 |
-| Outline | about 1.3:1 at 52%, frozen at RTL freeze (die at most 30,104 um2) | die 196.29 x 153.36 um (30,103 um2), core 1.29:1, 52.0% at floorplan, 53.8% final | eco-size-01 |
-| Placed cells | about 50,000 (an estimate) | 74,035 (planned size corrected to about 74,000 in the plan) | eco-size-01 |
-| Line-buffer macros | eight fakeram_256x64 | eight, four on the north and four on the south edge of the west half | eco-size-01 |
-| Routing layers | signals on M1 to M7, M8 and M9 power only | 0 nets above M7, supplies on M9 | eco-size-01 |
-| Scan | full scan, 16 chains, shift at 100 MHz | 16 chains with 7,388 flip-flops flushed by simulation (chain 6 has 490 and chain 15 has 78), shift mode timed at 10 ns | eco-size-01, `scripts/checks/scan_shift.sh` |
-| Control outputs after reset | never unknown | 16 of 16 known (four-state simulation of the routed netlist) | eco-size-01, `scripts/checks/four_state.sh` |
-| DRC, LVS | clean (no class beyond a stock block's) | clean, 0 router violations | eco-size-01 |
-| Clock-pin slew at TT | at most 60 ps (sign-off limit for ASAP7) | 51.2 ps | eco-size-01 |
-| Power on the workload at TT | no limit | 53.9 mW (26.4 mW macros, 1.08 mW leakage) | eco-size-01 |
-| ECO extent (goals of the release 1.3 configuration) | 215 cells added, 59 removed, none moved, 400 nets rerouted at most | 215 added, 59 removed, 0 moved, 397 nets rerouted | eco-size-01 |
+| Setup at 943 ps, SS, 5% OCV, 28 ps uncertainty | slack >= 0 | +15.3 ps (func), +591.1 ps (shift) | eco-size-02 |
+| Hold, 8 ps uncertainty, at FF and SS | slack >= 0 | +4.4 ps at FF, +18.6 ps at SS | eco-size-02 |
+| Port budgets (feature 425, offsets 380, weights 470, outputs 425 ps, APB 2.5 ns) | met in both modes | met, port register skew 37.6 ps (sign-off limit 47.2 ps) | eco-size-02 |
+| Throughput | at most 32 cycles per pixel | 32 | eco-size-02, bench workload |
+| SLVT share | at most 32% of cells | 1.17% | eco-size-02, `scripts/checks/vt_share.tcl` |
+| Standard-cell idle power, clock running, no valid input | at most 15% of the workload's, SS and TT | 7.52% (`idle`) and 8.17% (`idle_started`) at SS, 5.07% and 5.73% at TT, on extracted parasitics | eco-size-02, `scripts/power/idle_power.sh` |
+| Static IR drop, 3 mW per accessed line-buffer macro (an estimate) | within 3% per rail | 1.17% (8.2 mV) | eco-size-02 |
+| Outline | about 1.3:1 at 52%, frozen at RTL freeze (die at most 30,104 um2) | die 196.29 x 153.36 um (30,103 um2), core 1.29:1, 52.0% at floorplan, 53.8% final | eco-size-02 |
+| Placed cells | about 50,000 (an estimate) | 74,035 (planned size corrected to about 74,000 in the plan) | eco-size-02 |
+| Line-buffer macros | eight fakeram_256x64 | eight, four on the north and four on the south edge of the west half | eco-size-02 |
+| Routing layers | signals on M1 to M7, M8 and M9 power only | 0 nets above M7, supplies on M9 | eco-size-02 |
+| Scan | full scan, 16 chains, shift at 100 MHz | 16 chains with 7,388 flip-flops flushed by simulation (chain 6 has 490 and chain 15 has 78), shift mode timed at 10 ns | eco-size-02, `scripts/checks/scan_shift.sh` |
+| Control outputs after reset | never unknown | 16 of 16 known (four-state simulation of the routed netlist) | eco-size-02, `scripts/checks/four_state.sh` |
+| DRC, LVS | clean (no class beyond a stock block's) | clean, 0 router violations | eco-size-02 |
+| Clock-pin slew at TT | at most 60 ps (sign-off limit for ASAP7) | 51.2 ps | eco-size-02 |
+| Power on the workload at TT | no limit | 53.9 mW (26.4 mW macros, 1.08 mW leakage) | eco-size-02 |
+| ECO extent (goals of the release 1.3 configuration) | 215 cells added, 59 removed, none moved, 400 nets rerouted at most | 215 added, 59 removed, 0 moved, 397 nets rerouted | eco-size-02 |
 
 ## Release 1.2
 
@@ -48,7 +48,7 @@ Release 1.1 implements revision 1.1 of Interface, which adds the abort interrupt
 
 Release 1.1 is commit `58e0e65` and its run eco-abort-02. A clean checkout of that commit with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release` once, without interruption: the release 1.0 flow to GDS, the timing ECO, the abort ECO with its fill, report and GDS, the sign-off, the project's own checks, the views and their read-back, and the make exited with status 0. On the abort database `signoff run signoff/dce_abort.toml --release` gives **SIGNOFF PASS** at level `dce` in both modes at the slow, typical and fast corners (30 checks passed, `frozen` and the ECO goals among them), and no item is pending. The project's own checks pass on it: the four-state simulation, the scan shift through all 16 chains (chain 15 has 56 flip-flops), the SLVT share, the floorplan and scan targets, and idle power on extracted parasitics in both idle cases at SS and TT. `make views` built the hand-off views of that database, and `make views-check` read them back without disagreement (both models within 0.03 ps of the flat netlist).
 
-**Release 1.1 is signed off.** The run rebuilt the release 1.0 database and the abort ECO with the same DEF as the development runs route-05 and eco-abort-01, and every sign-off figure but the RTL simulation time equals that of eco-abort-01, whose `--record` run wrote the `dce_abort` rows of `runs/signoff.csv`. The commits after `58e0e65` add release 1.2 beside it and generalize the ECO scripts that release 1.1 shares. From the same release 1.0 database, the abort ECO of `58e0e65` and that of `97b8a66` write byte-identical DEF, and `make signoff-1.1` of `97b8a66` exited with status 0, with SIGNOFF PASS from `signoff/dce_abort.toml` (30 passed), the own checks passing and the views read back (record eco-start-02). Its figures are in `runs/eco_abort_02.rst`.
+**Release 1.1 is signed off.** The run rebuilt the release 1.0 database and the abort ECO with the same DEF as the development runs route-05 and eco-abort-01, and every sign-off figure but the RTL simulation time equals that of eco-abort-01, whose `--record` run wrote the `dce_abort` rows of `runs/signoff.csv`. The commits after `58e0e65` add release 1.2 beside it and generalize the ECO scripts that release 1.1 shares. From the same release 1.0 database, the abort ECO of `58e0e65` and that of `97b8a66` write byte-identical DEF, and `make signoff-1.1` of `97b8a66` exited with status 0, with SIGNOFF PASS from `signoff/dce_abort.toml` (30 passed), the own checks passing and the views read back (record eco-start-02). `make signoff-1.1` of `559ecd7`, whose configuration carries the SIZE crossing that left the common file, passed the same way on the release 1.1 database of eco-size-01 (record eco-size-02). Its figures are in `runs/eco_abort_02.rst`.
 
 ## Release 1.0
 
@@ -58,15 +58,14 @@ Release 1.0 is commit `d4db21b` and its run route-05. A clean checkout of that c
 
 The RTL is frozen at commit `0dc7bbf` (see the plan, RTL freeze), and the outline is frozen at a die of 196.29 x 153.36 um.
 
-The figures of release 1.0 are in its record, `runs/route_05.rst`, and in `runs/signoff.csv`. Release 1.0 is still built and signed off by its own target, `make signoff-1.0`: the release run of `58e0e65` rebuilt its final database with the same DEF as route-05, and `make signoff-1.0` of that commit on the same database (without `--release`) exited with status 0, with SIGNOFF PASS from `signoff/dce.toml` (29 passed, `record` within 2% of route-05), the own checks passing and the views of release 1.0 read back (record eco-abort-02). `make signoff-1.0` of `97b8a66` passed the same way on the release 1.0 database that the release run of release 1.2 rebuilt (record eco-start-02).
+The figures of release 1.0 are in its record, `runs/route_05.rst`, and in `runs/signoff.csv`. Release 1.0 is still built and signed off by its own target, `make signoff-1.0`: the release run of `58e0e65` rebuilt its final database with the same DEF as route-05, and `make signoff-1.0` of that commit on the same database (without `--release`) exited with status 0, with SIGNOFF PASS from `signoff/dce.toml` (29 passed, `record` within 2% of route-05), the own checks passing and the views of release 1.0 read back (record eco-abort-02). `make signoff-1.0` of `97b8a66` passed the same way on the release 1.0 database that the release run of release 1.2 rebuilt (record eco-start-02), and `make signoff-1.0` of `559ecd7` on the release 1.0 database of eco-size-01 (record eco-size-02).
 
 ## Closed and open
 
-Closed in route-05 for release 1.0, in eco-abort-02 for release 1.1, in eco-start-02 for release 1.2 and, on a build that was not one uninterrupted run from a clean checkout, in eco-size-01 for release 1.3: setup, hold, port budgets and skew, slew, capacitance and fanout, clock slew, IR drop, DRC, LVS, antennas (the router's check, as the kit gives the sign-off no antenna rules), equivalence, clock-domain crossings, the testbench on RTL and netlists with 100% coverage and mutants, the idle-power limit in both idle cases on extracted parasitics, SLVT share, the floorplan and scan targets, the frozen outline, and the hand-off views with their read-back. Each ECO database also keeps the ports, pins, pin order, outline, placement and clock tree of the release before it, apart from the listed cells.
+Closed in route-05 for release 1.0, in eco-abort-02 for release 1.1, in eco-start-02 for release 1.2 and in eco-size-02 for release 1.3: setup, hold, port budgets and skew, slew, capacitance and fanout, clock slew, IR drop, DRC, LVS, antennas (the router's check, as the kit gives the sign-off no antenna rules), equivalence, clock-domain crossings, the testbench on RTL and netlists with 100% coverage and mutants, the idle-power limit in both idle cases on extracted parasitics, SLVT share, the floorplan and scan targets, the frozen outline, and the hand-off views with their read-back. Each ECO database also keeps the ports, pins, pin order, outline, placement and clock tree of the release before it, apart from the listed cells.
 
 Open, with none of them failing a check:
 
-- Release 1.3 has no release run yet: one uninterrupted `make signoff SIGNOFF_FLAGS=--release` of its commit from a clean checkout, which rebuilds releases 1.0 to 1.3 (about three hours at 8 threads). Its database in eco-size-01 comes from `make start` of `0b5b74b` and `make size` of the release 1.3 commit in one build folder, with the stamps of the abort and start ECO stages renewed by hand after `cones.py` and `eco_function.tcl` changed (record eco-size-01).
 - In releases 1.0 to 1.2 a start request that the core takes in the first `core_clk` cycles of an APB reset runs with SIZE already cleared (Design review, G1). Software for them resets the core together with the APB side whenever a start may be pending.
 - The sweep `apb_reset_size` covers APB pulses from 1.4 ns before to 0.9 ns after the held frame's last beat, 0.04 ns short of one `core_clk` period after it, because the bench places the `apb_clk` edge inside the interval from the pulse to the next `core_clk` edge and cannot do so for a later offset (a trial at +1.0 ns stalled the bench). It uses one pair of sizes (1 x 1 and 6 x 4), varies the clock phase by choosing the stalled cycle, never holds a SIZE write over the pulse and never combines the APB reset with a core reset.
 - Three mutants of the new copy of SIZE, written by hand, survive the bench: loading it without the `rst_n` qualifier, in every cycle out of reset, or on any accepted write. Within the specified bound between the clocks none changes a port, because SIZE is refused while BUSY and the core stops taking the old request before the APB side can write again (Plan, Revision 1.3). The sign-off's draws (default and `--seed 2`) did not land on these lines; the `--seed 2` draw catches 29 of 30 and 20 of 20, and its survivor is the read-network shift-index bit described below.
@@ -82,7 +81,7 @@ Open, with none of them failing a check:
 - The read-back leaves out the reset ports and the clock-tree-path arcs of the clock pins, whose model arcs stay nominal, and input slews other than an ideal edge (record views-03).
 - Paths through the line-buffer macros rest on a typical-only timing view with a doubled derate, and their 3 mW in the IR and power analysis is an estimate (Integration, Estimates).
 
-The run records, with their commits, are in `runs/` (`runs/runs.rst`), with report excerpts of the release 1.0 run in `runs/route_05_excerpts.txt`, the ECO's development record in `runs/eco_abort_01.rst`, the release 1.1 run in `runs/eco_abort_02.rst` with its excerpts in `runs/eco_abort_02_excerpts.txt`, the start ECO's development record in `runs/eco_start_01.rst`, the release 1.2 run in `runs/eco_start_02.rst` with its excerpts in `runs/eco_start_02_excerpts.txt` and the paths through the new registers in `runs/eco_start_02_paths.txt`, and the release 1.3 build in `runs/eco_size_01.rst` with its excerpts in `runs/eco_size_01_excerpts.txt` and the paths through the new registers in `runs/eco_size_01_paths.txt`.
+The run records, with their commits, are in `runs/` (`runs/runs.rst`), with report excerpts of the release 1.0 run in `runs/route_05_excerpts.txt`, the ECO's development record in `runs/eco_abort_01.rst`, the release 1.1 run in `runs/eco_abort_02.rst` with its excerpts in `runs/eco_abort_02_excerpts.txt`, the start ECO's development record in `runs/eco_start_01.rst`, the release 1.2 run in `runs/eco_start_02.rst` with its excerpts in `runs/eco_start_02_excerpts.txt` and the paths through the new registers in `runs/eco_start_02_paths.txt`, the development build of release 1.3 in `runs/eco_size_01.rst` with its excerpts in `runs/eco_size_01_excerpts.txt` and the paths through the new registers in `runs/eco_size_01_paths.txt`, and the release 1.3 run in `runs/eco_size_02.rst`, whose excerpts and paths are those files line for line.
 
 ## Tools
 
