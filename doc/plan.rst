@@ -180,7 +180,7 @@ Clocks and resets
 
 ``core_clk`` and ``apb_clk`` enter on the south edge and each has one tree. Clock gating is written in the RTL through ``dce_clock_gate``, whose test enable is ``scan_en``. Every data register group has its own gate: the window (advance or clear), the neighbour, lerp and sample registers (stage valid), the sample queue and skid entries (write), the operand, product and accumulator registers (stage valid), and the offset and partial-sum registers. Enables come from flip-flops. Only valid bits, counters, credits, state machines and synchronizers run ungated. Gates are placed at the head of their branches, and at idle the tree toggles only up to the gates. The SRAM clock pins hang on the register tree behind their own gate rather than on a separate tree. The tree builder balances each gated branch on its own, so after the tree is built every branch is aimed at the register mean at the slow corner, shifted by half the difference between the worst setup slack of the paths that it launches and of those that it captures. The shift is at most 15 ps, and it goes only as far as the hold slack of the paths that it shortens allows. Branches with port registers keep the mean, because the port budgets count from it. A branch more than 15 ps from its aim (7.5 ps where slack sets the aim) is corrected: a late gate moves up its own path towards the root, and an early gate gets buffers ahead of its clock pin while each brings it closer. Leaf buffers that stand more than 10 um from the middle of their registers are moved there, because the leaf wires on the lower layers are resistive and the clock-pin slew limit at the typical corner is 60 ps.
 
-Configuration and control live on ``apb_clk``. A start and a frame done each cross as a four-phase request and acknowledge handshake through ``dce_sync``, not as a toggle or an edge. The core copies SIZE into its own registers when it takes the start request. It copies it from a register that only a start write loads and that an APB reset leaves alone, because the core can still take a request in the first ``core_clk`` cycles of an APB reset. BUSY refuses the next start write until the frame's done, and after an APB reset that write comes two ``apb_clk`` cycles after the pin rises at the earliest, after the core has stopped taking the old request (see Revision 1.2 for the bound between the clocks), so that copy is qualified by the handshake. A frame is done in the cycle in which its last partial-sum beat is transferred. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period, with ``set_false_path -hold``.
+Configuration and control live on ``apb_clk``. A start and a frame done each cross as a four-phase request and acknowledge handshake through ``dce_sync``, not as a toggle or an edge. The core copies SIZE into its own registers when it takes the start request. It copies it from a register that only a start write loads and that an APB reset leaves alone, because the core can still take a request in the first ``core_clk`` cycles of an APB reset. The copy is static whenever the core may take a request, so it is qualified by the handshake (see Frame size copy under Revision 1.3). A frame is done in the cycle in which its last partial-sum beat is transferred. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period, with ``set_false_path -hold``.
 
 Each reset is asserted asynchronously and released through ``dce_reset_sync``. Its flip-flops are the only ones with an asynchronous clear (DFFASRHQNx1, which has no scan version). All other control state is reset synchronously from the synchronizer output, which lets every other flip-flop become a scan flip-flop. Datapath registers have no reset. The stream ready and valid outputs, ``apb_pready`` and ``apb_irq`` are gated by the synchronizer output, which falls as soon as the pin is asserted.
 

@@ -21,7 +21,7 @@ reason = "the core's reset token and its acknowledgement are single levels, each
 scheme = "qualified"
 from = ["u_apb_regs.frame_width_m1", "u_apb_regs.frame_height_m1"]
 to = ["u_seq.width_m1", "u_seq.height_m1"]
-reason = "the core copies SIZE from a register that only a start write loads and no APB reset clears, when it takes the synchronized start request. BUSY refuses the next start until the frame's done, and after an APB reset the next start write is decided at least two apb_clk cycles after the pin rises, later than the fourth core_clk edge after the pin fell, by which the core has stopped taking the old request, while the apb_clk period is at least four core_clk periods, as Interface (Resets) requires"
+reason = "the core copies SIZE from a register that only a start write loads and no APB reset clears, when it takes the synchronized start request. BUSY refuses a start write until the frame's done or a core reset, and after a core reset the core takes no request until the acknowledgement has reached it. After an APB reset the next start write is decided at least two apb_clk cycles after the pin rises, later than the fourth core_clk edge after the pin fell, by which the core has stopped taking the old request, while the apb_clk period is at least four core_clk periods, as Interface (Resets) requires"
 
 [frozen]
 start = "build/flow/results/asap7/dce/start/6_final.odb"
