@@ -194,6 +194,16 @@ Every run uses ``core_clk`` at 943 ps. Setup figures are at the slow corner (SS,
      - 0 (router), 0 (sign-off deck beyond stock markers)
      - 9,669 (74,035 cells)
 
+   * - signoff-size-01
+     - ``d84ae3e``, on the eco-size-02 database (release 1.3)
+     - ``signoff/dce_size.toml --release`` after the crossing reason changed; no flow step run
+     - +15.3 (sign-off, SS)
+     - 0
+     - +4.4 (sign-off, FF)
+     - not run
+     - 0 (sign-off deck beyond stock markers)
+     - 9,669 (74,035 cells)
+
 Records
 -------
 
@@ -223,3 +233,4 @@ Records
    eco_start_02
    eco_size_01
    eco_size_02
+   signoff_size_01

@@ -8,9 +8,9 @@
 
 Release 1.3 implements revision 1.3 of Interface, which closes review finding G1: a start request held behind a frame that an APB reset had left without a done could be taken by the core in the first `core_clk` cycles of a second APB reset, after SIZE had already been cleared, so that a 1 x 1 frame ran that software never wrote. The core now copies SIZE from a register of the APB side that only a start write loads and that no reset clears (Plan, Revision 1.3). The RTL and testbench changes are the patch `eco/size/size.patch`, applied after `eco/abort/abort.patch` and `eco/start/start.patch` to a copy of the frozen sources, and the ECO on the release 1.2 database adds 20 scan flip-flops and 195 gates beside the APB registers and the sequencer, removes 59 gates and moves no cell. Its configuration is `signoff/dce_size.toml`, under the same limits, with a `[frozen]` table and goals on the cells and nets that the ECO may touch. Interface now also requires an `apb_clk` period of at least four `core_clk` periods (finding G2), which the rated clocks meet with 5.3.
 
-Release 1.3 is commit `559ecd7` and its run eco-size-02. The commits after `5521b5d`, which holds the RTL, testbench, scripts and configuration of release 1.3, change documents and run records only. A clean checkout of `559ecd7` with an empty build folder and an empty home folder ran `make signoff SIGNOFF_FLAGS=--release` once, without interruption, in 2 h 56 min: the release 1.0 flow to GDS, the timing ECO, the abort, start and size ECOs, each with its fill, report and GDS, the sign-off, the project's own checks, the views and their read-back, and the make exited with status 0. On the size database `signoff run signoff/dce_size.toml --release` gives **SIGNOFF PASS** at level `dce` in both modes at the slow, typical and fast corners (30 checks passed, `lock`, `frozen`, `goals`, `crossings`, `gatesim` and `record` among them), and no item is pending. The project's own checks pass on it: the four-state simulation, the scan shift through all 16 chains (chain 6 has 490 flip-flops and chain 15 has 78), the SLVT share, the floorplan and scan targets, and idle power on extracted parasitics in both idle cases at SS and TT. `make views` built the hand-off views of that database, and `make views-check` read them back without disagreement. No view carries the checkout path.
+Release 1.3 is commit `559ecd7` and its run eco-size-02. The commits after `5521b5d`, which holds the RTL, testbench, scripts and configuration of release 1.3, change documents, run records and the written reason of one crossing only. A clean checkout of `559ecd7` with an empty build folder and an empty home folder ran `make signoff SIGNOFF_FLAGS=--release` once, without interruption, in 2 h 56 min: the release 1.0 flow to GDS, the timing ECO, the abort, start and size ECOs, each with its fill, report and GDS, the sign-off, the project's own checks, the views and their read-back, and the make exited with status 0. On the size database `signoff run signoff/dce_size.toml --release` gives **SIGNOFF PASS** at level `dce` in both modes at the slow, typical and fast corners (30 checks passed, `lock`, `frozen`, `goals`, `crossings`, `gatesim` and `record` among them), and no item is pending. The project's own checks pass on it: the four-state simulation, the scan shift through all 16 chains (chain 6 has 490 flip-flops and chain 15 has 78), the SLVT share, the floorplan and scan targets, and idle power on extracted parasitics in both idle cases at SS and TT. `make views` built the hand-off views of that database, and `make views-check` read them back without disagreement. No view carries the checkout path.
 
-**Release 1.3 is signed off.** The release run built the same size database as the development build eco-size-01, whose DEF is byte-identical, and every sign-off figure but the RTL simulation time equals that of eco-size-01, whose `--record` run wrote the `dce_size` rows of `runs/signoff.csv`. The bench sweep `apb_reset_size` fails on release 1.2 at 22 of its 40 points and passes on release 1.3 (record eco-size-01).
+**Release 1.3 is signed off.** The release run built the same size database as the development build eco-size-01, whose DEF is byte-identical, and every sign-off figure but the RTL simulation time equals that of eco-size-01, whose `--record` run wrote the `dce_size` rows of `runs/signoff.csv`. The bench sweep `apb_reset_size` fails on release 1.2 at 22 of its 40 points and passes on release 1.3 (record eco-size-01). Commit `d84ae3e` adds the core reset to the written reason of the SIZE crossing in `signoff/dce_size.toml`. No flow step, own check or view reads that file, and `signoff run signoff/dce_size.toml --release` of that commit on the eco-size-02 database gives SIGNOFF PASS with the same figures apart from the RTL simulation time (record signoff-size-01).
 
 ## Targets (release 1.3, eco-size-02)
 
@@ -68,7 +68,7 @@ Open, with none of them failing a check:
 
 - In releases 1.0 to 1.2 a start request that the core takes in the first `core_clk` cycles of an APB reset runs with SIZE already cleared (Design review, G1). Software for them resets the core together with the APB side whenever a start may be pending.
 - The sweep `apb_reset_size` covers APB pulses from 1.4 ns before to 0.9 ns after the held frame's last beat, 0.04 ns short of one `core_clk` period after it, because the bench places the `apb_clk` edge inside the interval from the pulse to the next `core_clk` edge and cannot do so for a later offset (a trial at +1.0 ns stalled the bench). It uses one pair of sizes (1 x 1 and 6 x 4), varies the clock phase by choosing the stalled cycle, never holds a SIZE write over the pulse and never combines the APB reset with a core reset.
-- Three mutants of the new copy of SIZE, written by hand, survive the bench: loading it without the `rst_n` qualifier, in every cycle out of reset, or on any accepted write. Within the specified bound between the clocks none changes a port, because SIZE is refused while BUSY and the core stops taking the old request before the APB side can write again (Plan, Revision 1.3). The sign-off's draws (default and `--seed 2`) did not land on these lines; the `--seed 2` draw catches 29 of 30 and 20 of 20, and its survivor is the read-network shift-index bit described below.
+- Three mutants of the new copy of SIZE, written by hand, survive the bench: loading it without the `rst_n` qualifier, in every cycle out of reset, or on any accepted write. Within the specified bound between the clocks none changes a port, because each changes the copy only while the core takes no request (Plan, Revision 1.3, Frame size copy). The sign-off's draws (default and `--seed 2`) did not land on these lines; the `--seed 2` draw catches 29 of 30 and 20 of 20, and its survivor is the read-network shift-index bit described below.
 - The bound of an `apb_clk` period of at least four `core_clk` periods (Design review, G2) is derived in Plan (Revision 1.2) and not simulated, because the bench runs only the rated clocks.
 
 - In releases 1.0 and 1.1 a core reset pulse shorter than about one `apb_clk` period that ends just after a start write lets the core take the request that the APB side cancels (Design review, E7). With them the cluster holds `core_rst_n` for at least 15 ns. The bench test `reset_sweep` of release 1.2 fails on release 1.1 for pulses of 1.3 to 9 ns and passes at 16 ns (record eco-start-01). Release 1.2 fixes it, and Integration gives the 1.3 ns pulse that it needs.
